@@ -46,6 +46,15 @@ booth t:\$mul r:A_WIDTH>=$booth_width %i r:B_WIDTH>=$booth_width %i
 alumacc
 arith_tree -final prefix
 
+# Register arrays become flops here, one word to an address. Left to synth,
+# memory_share joins the words of a shift line into wide words, and the flops
+# then carry another word's name (line[1][0] holds word 8 of a 16-word line).
+memory -nordff -nowiden
+
+# The configuration crossing's transfer index has no reset, so it keeps its
+# binary code. Recoded one-hot, its state after power-up has no RTL partner.
+setattr -set fsm_encoding {"none"} w:u_ring.u_adc_cross.xfer_index
+
 # No register is merged into a table's read port. Merged, a transform's twiddle
 # table reads the next value of its counter, so the counter's start and reset
 # logic comes in front of the table within the same cycle.
