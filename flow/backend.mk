@@ -26,6 +26,13 @@ export ROUTE_ADJUSTMENT := M2 0.65 M3 0.5 M4-M7 0.15
 export FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# ---- mode repair --------------------------------------------------------------
+# Modes in their order of repair. The functional mode comes last, so that its
+# setup repair sees the hold buffers of the test modes. The repair runs twice:
+# on the clock tree database with placement estimates, ahead of routing, and on
+# the routed database with extracted parasitics, as its ECO.
+export ECO_MODES      := shift capture func
+
 # ---- clock figures ----------------------------------------------------------
 CLOCKED       ?= $(BUILD)/4_cts.odb
 CLOCK_CORNERS := ss ff
@@ -34,11 +41,13 @@ FIGURES_DIR   := $(BUILD)/clock_figures
 # =============================================================================
 # Stages
 # =============================================================================
-.PHONY: cts route droute final gds picture clock-figures clock-figures-bad clock-figures-case
+.PHONY: cts modes route droute eco final gds picture clock-figures clock-figures-bad clock-figures-case
 
 cts:     $(BUILD)/4_cts.odb
+modes:   $(BUILD)/4_2_modes.odb
 route:   $(BUILD)/5_1_grt.odb
 droute:  $(BUILD)/5_route.odb
+eco:     $(BUILD)/5_2_eco.odb
 final:   $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 picture: $(BUILD)/6_final.png
@@ -53,7 +62,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl $(SD
 	  REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/cts_repair.tcl
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_modes.odb flow/route.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 5_1_grt $@ --in $(filter-out %.lib,$^) --env SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/route.tcl
 
@@ -61,7 +70,45 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/droute.tcl flow/load.tcl $(LIBS_
 	@$(STAGE) 5_route $@ --in $(filter-out %.lib,$^) --env SIGNAL_LAYERS CTS_LAYERS FILL_CELLS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/droute.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+# One session for each mode's figures and repair, since a session holds one
+# mode's constraints, then one that restores the routing, and the figures of
+# every mode again. With extracted parasitics, each database gets a session of
+# its own for extraction. $(1): stage, $(2): parasitics (placement or
+# extracted), $(3): working folder.
+eco_spef = $(if $(filter extracted,$(2)),$(3)/$(4).spef)
+eco_rcx  = $(if $(filter extracted,$(2)),[ -f $(3)/$(5).spef ] || \
+           env ECO_STEP=extract IN_DB=$(4) ECO_SPEF=$(3)/$(5).spef $(ECO);)
+ECO      = env ECO_PARASITICS=$(2) $(OPENROAD) -exit flow/eco.tcl
+
+define eco_stage
+@ECO_PARASITICS=$(2) $(STAGE) $(1) $@ --in $(filter-out %.lib,$^) --env DONT_USE SETUP_MARGIN HOLD_MARGIN \
+  REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
+  ECO_MODES ECO_PARASITICS \
+  -- sh -c 'set -e; rm -rf $(3); mkdir -p $(3); \
+    $(call eco_rcx,$(1),$(2),$(3),$<,input) \
+    for mode in $(ECO_MODES); do \
+      env ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=input IN_DB=$< ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),input) $(ECO); \
+    done; \
+    db=$<; name=input; \
+    for mode in $(ECO_MODES); do \
+      $(call eco_rcx,$(1),$(2),$(3),$$db,$$name) \
+      env ECO_STEP=repair ECO_MODE=$$mode IN_DB=$$db OUT_DB=$(3)/$$mode.odb ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),$$name) $(ECO); \
+      db=$(3)/$$mode.odb; name=$$mode; \
+    done; \
+    env ECO_STEP=route IN_DB=$$db OUT_DB=$@ $(ECO); \
+    $(call eco_rcx,$(1),$(2),$(3),$@,output) \
+    for mode in $(ECO_MODES); do \
+      env ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=output IN_DB=$@ ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),output) $(ECO); \
+    done'
+endef
+
+$(BUILD)/4_2_modes.odb: $(BUILD)/4_cts.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+	$(call eco_stage,4_2_modes,placement,$(BUILD)/modes)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+	$(call eco_stage,5_2_eco,extracted,$(BUILD)/eco)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_2_eco.odb flow/final.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 6_final $@ --in $(filter-out %.lib,$^) \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/final.tcl
 

@@ -30,8 +30,10 @@ setup repair       ``flow/repair.tcl``     ``3_5_repair.odb``    setup at SS, RV
 detailed placement ``flow/detail.tcl``     ``3_place.odb``       legalization and reports
 clock tree         ``flow/cts.tcl``        ``4_1_tree.odb``      roots moved, gates split, trees, skew trim
 tree repair        ``flow/cts_repair.tcl`` ``4_cts.odb``         SDC read again, setup and hold, clock NDR
+mode repair        ``flow/eco.tcl``        ``4_2_modes.odb``     design rules, hold and setup by mode
 global route       ``flow/route.tcl``      ``5_1_grt.odb``       global route, antenna check
 detailed route     ``flow/droute.tcl``     ``5_route.odb``       detailed route, fill
+timing ECO         ``flow/eco.tcl``        ``5_2_eco.odb``       as mode repair, extracted, routing restored
 final              ``flow/final.tcl``      ``6_final.odb``       database, DEF, netlist, timing report
 GDS                ``flow/gds.py``         ``6_final.gds``       KLayout stream with the kit's LEFs
 ================== ======================= ===================== =============================================
@@ -584,6 +586,95 @@ hold in the three modes, clock slew and port skew are unjudged. Setup still fail
 skew came out 1.7 ps above that at SS. Run 010 started from a placement made before the
 tie repair of section 7. Its design-rule report lists 219 slew violations of up to
 17 ns, and its one tie-high cell drives 151 pins.
+
+8.8 Mode repair and timing ECO
+------------------------------
+
+The flow's constraints leave ``test_mode`` and ``scan_en`` free (section 7), so the
+repairs before routing never see a mode's case analysis or its port budgets. With the
+mode constraints, hold fails in shift on functional crossings that are timed from
+``scan_clk`` to ``scan_clk``, and in capture on the ``scan_in`` ports into the core
+registers, whose budgets count from the ring register's arrival. ``flow/eco.tcl``
+repairs these mode by mode in two stages. The mode repair stage works on the tree
+repair's database with placement estimates (``ECO_PARASITICS = placement``), and global
+routing starts from its database (``4_2_modes.odb``). The timing ECO stage does the same
+on the routed block with extracted parasitics (``ECO_PARASITICS = extracted``), restores
+the routing, and the final stage reads its database (``5_2_eco.odb``). The table below
+lists the sessions of the ECO; the mode repair stage has no extraction sessions, and
+its routing session only writes the database.
+
+The OpenROAD in use can hold several modes in one session, but not with these
+constraints. A mode read by ``read_sdc -mode`` gets none of the corners made by
+``define_corners``, and ``define_scene`` accepts only a mode that already exists, so the
+mode's port budgets are measured before it has a corner and lose their reference
+registers. The constraints of a session can be dropped only with ``sta::clear_sta``.
+The sign-off port budget procedure then refuses every port budget read again, because
+it keeps the ports that had an input delay with a reference pin for the whole session.
+The stage therefore runs one OpenROAD session for each step, in the order listed below.
+
+====== ===================== ==============================================================
+Order  Session               Work
+====== ===================== ==============================================================
+1      extraction            SPEF of the routed input
+2      figures, each mode    slack of the routed input, one session a mode
+3      repair shift          hold at both corners
+4      extraction            SPEF after the shift repair
+5      repair capture        hold at both corners
+6      extraction            SPEF after the capture repair
+7      repair func           hold at both corners, then setup at SS
+8      routing               incremental global route, detailed route, fill
+9      extraction            SPEF of the restored routing
+10     figures, each mode    slack of the restored routing, one session a mode
+====== ===================== ==============================================================
+
+The parasitics are extracted as in the final stage. Extraction drops the detailed
+router's patches from the database in memory, and a repair session that extracted
+before it wrote its database left Min Area, Rect Only and short violations on nets that
+it had not touched. Each extraction therefore has a session of its own that writes only
+the SPEF. Every figure and repair session reads both corners through
+``read_liberty_ungated`` (section 8.5), the SPEF once for each corner, and the mode's
+constraints with ``::clock_tree_built`` set. A net whose wires an earlier session removed
+is not in the SPEF and keeps its placement estimate. Each session prints the worst and
+total slack of its mode at both corners on lines that begin with ``ECO``, so the log of
+the stage holds the figures of every mode before and after, with the counts of slew,
+capacitance and fanout violations.
+
+A repair session removes the filler cells and repairs slew, capacitance and fanout
+(``repair_design``) first, since nothing else repairs them after the tree stage and
+routed wires are longer than their placement estimates. It then repairs hold at a margin of ``HOLD_MARGIN``
+with a setup margin of ``SETUP_MARGIN``, so that no hold buffer makes setup fail in that
+mode, and in func repairs setup with the bounds of the tree repair stage. Hold repair
+can stop with endpoints left (RSZ-0064), so it runs twice. The setup repair removes no
+buffers, because the test modes' hold buffers look redundant in func. Every cell that
+was neither inserted nor resized is then locked, the placement is legalized and checked,
+and the cells are unlocked again, so only the new and resized cells move. The new cells'
+supply pins are joined by ``global_connect``. The wires of every net whose pins changed
+or moved are removed. On a routed block ``repair_timing`` already routes the nets it
+changes globally from the stored guides and drops their wires itself, so most of them
+are bare by then. A session sees one mode only, so a hold buffer for shift can cost
+setup in func. Func is repaired last for that reason, and the last figures show any mode
+that got worse.
+
+The incremental global router keeps its state within one session and takes up only nets
+whose pins change while it runs. The routing session therefore starts it with one pin
+of every net without wires held off and connects that pin again before the router ends,
+which routes those nets. Where no net lacks wires, both routers are skipped. Detailed routing follows on the signal and clock layers
+of section 2, then the antenna check, filler cells (``FILL_CELLS``), global connection
+and the placement check. The session prints the detailed router's final violation
+count.
+
+The stages' settings are listed below.
+
+=================== ============================ ==========================================
+Setting             Value                        Use
+=================== ============================ ==========================================
+``ECO_MODES``       shift, capture, func         modes in their order of repair
+``ECO_PARASITICS``  placement, extracted          set by each stage: estimates or OpenRCX
+``HOLD_MARGIN``     5 ps                         hold margin of every mode
+``SETUP_MARGIN``    0 ps                         setup slack that hold buffers must leave
+=================== ============================ ==========================================
+
+The stages' figures are OpenROAD's. The sign-off command judges the final block.
 
 9 Constraints
 =============
