@@ -41,9 +41,10 @@ proc report_mode {mode when} {
       [worst_slack -scene $corner -max] [total_negative_slack -scene $corner -max] \
       [worst_slack -scene $corner -min] [total_negative_slack -scene $corner -min] $when]
   }
-  puts [format "ECO %s: %d slew, %d capacitance and %d fanout violations (%s)" $mode \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count] $when]
+  # sta::max_fanout_violation_count crashes in this OpenROAD (CheckFanouts), and
+  # the platform sets no fanout limit.
+  puts [format "ECO %s: %d slew and %d capacitance violations (%s)" $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $when]
 }
 
 proc net_pins {net} {

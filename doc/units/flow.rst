@@ -636,8 +636,8 @@ the SPEF. Every figure and repair session reads both corners through
 constraints with ``::clock_tree_built`` set. A net whose wires an earlier session removed
 is not in the SPEF and keeps its placement estimate. Each session prints the worst and
 total slack of its mode at both corners on lines that begin with ``ECO``, so the log of
-the stage holds the figures of every mode before and after, with the counts of slew,
-capacitance and fanout violations.
+the stage holds the figures of every mode before and after, with the counts of slew
+and capacitance violations (OpenROAD's fanout count crashes in this version).
 
 A repair session removes the filler cells and repairs slew, capacitance and fanout
 (``repair_design``) first, since nothing else repairs them after the tree stage and
