@@ -24,6 +24,7 @@ Run Record                       Commit  Stage      WNS (ps) TNS (ns)  Hold     
 009 placement, frozen RTL        5b92dda placement  -6.8     -0.1      -7       \-        \-    16,776
 010 clock trees                  95c9a70 tree rep.  -1.4     -0.002    +0.9     \-        \-    \-
 011 routed pass                  63f0a3f routed     -13.8    -0.03     -8       0         0     16,780
+012 mode repair, before ECO      891aa63 routed     -18.3    -0.04     -17      0         0     16,783
 === ============================ ======= ========== ======== ========= ======== ========= ===== =========
 
 Each run has a record of its own in this folder, named by its number.

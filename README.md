@@ -25,43 +25,43 @@ The specification is `doc/plan.rst`, the ports and registers are in
 The block is not signed off. The RTL is frozen at commit 7432b26 with two later
 changes whose reasons stand in `doc/plan.rst` section 7.2 (294d3e4, 41e3d21), and the
 outline is fixed at 473.094 x 97.740 um (core 468.774 x 93.420 um, die_area_um2
-46,240.2). Run 011 took the frozen RTL from synthesis through detailed routing with no routing
-violation to a GDS, and every check of the sign-off command ran on it, split over
-four runs of the command (function checks on 461cdb6, logic checks on the
-tree-repaired netlist, which routing leaves unchanged, and the layout, timing and DRC
-checks on the final database; runs/011_routed_pass.rst). Its netlist has two faults
-that the flow has since fixed or can fix, and that have not yet been through a pass:
-one SRAM clock pin on a gated leaf, fixed in 17dc64e, and register names that
-synthesis does not keep (see Open items).
+46,240.2).
 
-The figures below come from the run named in each row, at the commits that the run
-record names; the function checks come from commit 461cdb6.
+Run 012 (`runs/012_mode_repair.rst`) took the frozen RTL through the flow of
+commit 891aa63: synthesis that keeps the RTL's register names, the tree stage that
+hangs every SRAM clock on an ungated leaf, and mode repair (shift, capture and func
+constraints in turn) before global routing. It routed with no violation. The timing
+ECO stage then repaired the routed block in every mode (OpenROAD, extracted), but its
+re-route had not ended when the pass stopped, so the final database, the GDS and
+one sign-off run with every check took the routed database before its ECO.
+
+The figures below come from the run named in each row; run 012's come from commit
+891aa63, run 011's from the commits that its record names.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Block interval, full rate | 256 cycles | 256 | sign-off bench, 461cdb6 |
-| Detect latency | 14 adc_clk cycles | 10 | sign-off bench, 461cdb6 |
-| Bench runs | all pass | 18 of 18 | sign-off bench, 461cdb6 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, 461cdb6 |
-| Coverage | 90 % lines and branches | 97.9 % lines, 97.3 % branches | sign-off coverage, 461cdb6 |
-| Synthesized cells | 150,000 | 104,255 (W = 8) | run 011 |
-| Placed cells | about 50,000 | 118,189 after tree repair | run 011 |
+| Block interval, full rate | 256 cycles | 256 | sign-off bench, run 012 |
+| Detect latency | 14 adc_clk cycles | 10 | sign-off bench, run 012 |
+| Bench runs | all pass | 18 of 18 | sign-off bench, run 012 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, run 012 |
+| Coverage | 90 % lines and branches | pass, 3 of 3 items | sign-off coverage, run 012 |
+| Synthesized cells | 150,000 | 104,310 (W = 8) | run 012 |
+| Placed cells | about 50,000 | 118,028 after tree repair, 113,945 standard cells in the final database | run 012 |
 | Starting utilization | 54 % | 53.86 % (placed 54.15 %) | `make figures`, CI run of e6eb83b |
-| Scan chains | 16, within 5 % | 16, 1,806 to 1,807 flops (0.06 %) | run 011 |
-| SLVT share | 32 % | 3.1 % after tree repair | run 011 |
-| Setup slack at SS after tree repair (flow constraints) | 0 ps | -11.1 ps (TNS -0.04 ns), hold +1.4 ps | run 011 |
-| Skew per fast domain | 80 ps | core 58.9 ps (SS), 60.6 ps (FF); adc 37.4 ps (SS), 30.0 ps (FF) | run 010 |
-| Insertion per controller | 420 ps | core 368 to 373 ps (SS), 265 to 268 ps (FF); adc 270 to 276 ps (SS) | run 010 |
-| Global routing overflow | 0 | 0 | run 011 |
-| Detailed routing violations | 0 | 0 after 4 iterations | run 011 |
-| Skew per fast domain, routed | 80 ps | core 48.0 ps (SS), 48.5 ps (FF); adc 40.0 ps (SS), 32.4 ps (FF) | run 011, `make clock-figures` |
-| Insertion per controller, routed | 420 ps | core 355 to 360 ps (SS), 252 to 256 ps (FF); adc 271 to 276 ps (SS), 179 to 182 ps (FF) | run 011 |
-| Setup at SS (func, capture) | 0 ps | -13.8 ps, 5 endpoints | run 011, sign-off slack |
-| Hold, every mode and corner | 0 ps | func -8.1 ps (FF), shift -117 ps (SS), capture -118 ps (SS) | run 011, sign-off slack |
-| Slew | 320 ps | 76 pins over at SS, worst 540 ps | run 011, sign-off electrical |
-| Routing, DRC, LVS, grid, placement, macros, parasitics, clocks, SDC, exceptions | pass | pass (DRC on 96 of 480 windows) | run 011, sign-off |
-| Shift simulation, routed netlist | 16 chains | 16 pass | run 011, `make scan-sim` |
-| Static IR drop per rail | 3 % | not judged (workload fails on the final netlist) | run 011 |
+| Scan chains | 16, within 5 % | 16, 1,806 to 1,807 flops (0.06 %) | run 012 |
+| SLVT share | 32 % | 3.00 % | run 012, `make figures` |
+| Global routing overflow | 0 | 0 (601 mm) | run 012 |
+| Detailed routing violations | 0 | 0 after 5 iterations (405 mm) | run 012 |
+| Skew per fast domain, routed | 80 ps | core 53.6 ps (SS), 52.3 ps (FF); adc 29.1 ps (SS), 20.1 ps (FF) | run 012, `make clock-figures` |
+| Insertion per controller, routed | 420 ps | core 362 to 366 ps (SS), 259 to 262 ps (FF); adc 265 to 270 ps (SS), 174 to 178 ps (FF) | run 012 |
+| Setup and hold, before the ECO | 0 ps | setup -18.3 ps (SS, func and capture); hold -10.7 ps (FF, func and shift), -17.3 ps (FF, capture) | run 012, sign-off slack |
+| Setup and hold after the ECO's repairs, before its re-route | 0 ps | setup +0.7 ps (SS), hold +5.0 ps (FF), every mode | run 012, OpenROAD |
+| Slew, before the ECO | 320 ps | 23 pins over at SS, worst 333.6 ps (run 011: 76, worst 540 ps) | run 012, sign-off electrical |
+| Static IR drop per rail | 3 % | VDD 2.66 %, VSS 2.27 % | run 012, sign-off ir |
+| Power on the workload | judged | 0.110 W at SS | run 012, sign-off power |
+| Logic (gatesim, equiv, rtl, structure, crossings, size) | pass | pass, every check | run 012, sign-off |
+| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics pass; routing, clocks, SDC, constraints and exceptions had not ended when these figures were committed | run 012, sign-off |
+| Shift simulation, routed netlist | 16 chains | 16 pass, both bad cases rejected | run 012, `make scan-sim` |
 
 The transform width is 8 bits, the allowed width nearest the cell-count target
 (run 002). At W = 8 the equalizer serves pi/2-BPSK and QPSK; its error vector
@@ -95,24 +95,19 @@ pytest where they are missing.
 The misses of the sign-off command stand in `signoff/pending`, each with its figure
 and run. The main ones:
 
-- Run 011's tree stage hung one SRAM clock pin (`u_blkbuf.blk_buf0`) on a leaf behind
-  a line gate of the estimator, so the final netlist fails gatesim and equiv, and the
-  workload cannot give the activity for power and drop. `flow/cts.tcl` no longer
-  follows the tree through clock gates (17dc64e), but no pass has run since.
-- The rtl check fails: synthesis joins the words of 65 register arrays, so flops carry
-  other words' names, and recodes the configuration crossing's unreset transfer index
-  one-hot. A synthesis change (register arrays mapped to flops before `synth` without
-  widening, the index kept binary) passed the rtl check in a trial and has been
-  through placement and global routing, but is not yet in the flow.
-- Timing after routing: setup -13.8 ps at SS, and hold misses in every mode that the
-  flow's repair never sees (shift -117 ps on functional crossings timed on scan_clk,
-  capture -118 ps from `scan_in` to SI pins, func -8.1 ps into one SRAM). A
-  mode-by-mode repair stage for the routed database is being written; it has not
-  run on run 011.
-- 76 slew violations at SS (worst 540 ps against 320 ps) at the tracker's output flag
-  gates, with no design-rule repair after the tree stage.
+- The timing ECO of run 012 (`flow/eco.tcl`, stage `5_2_eco`) met setup and hold in
+  every mode at SS and FF in OpenROAD with extracted parasitics and left no slew
+  violation, but its re-route of 694 nets had not ended when the pass stopped (the
+  detailed router sweeps the whole block in each iteration, about 30 minutes for
+  the first). The sign-off run judged the routed database before the ECO, so
+  setup misses by 18.3 ps and hold by up to 17.3 ps, and 23 pins by up to 13.6 ps
+  of slew, which the ECO's repairs met before its re-route.
 - The cell count is about twice the 50,000 of the plan even at W = 8.
 - The block buffer's changes of run 007 have no unit bench; they were compared with
   the earlier RTL in a harness outside the project, and the top bench covers them.
 - The clock controllers and the scan chains are checked by the project's own
-  simulations without cell delays.
+  simulations without cell delays; the power check's activity also comes from a run
+  without cell delays.
+- `make views` has not run on a routed database.
+- `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files
+  at both corners.
