@@ -225,11 +225,12 @@ corners      pass   14 of 14
 slack        fail   setup -18.3 ps (SS, func and capture); hold -10.7 ps (FF,
                     func and shift), -17.3 ps (FF, capture), from its reports
 electrical   fail   23 pins over 320 ps at SS, worst 333.6 ps, from its reports
-routing,     open   had not ended when this record was committed
-clocks, sdc,
-constrained,
-exceptions,
-goals,
+clocks       pass   27 of 27
+sdc          pass   32 of 32
+constrained  pass   26 of 26
+exceptions   pass   3 of 3
+routing,     open   had not ended when this record was committed: the routing
+goals,              check was re-checking tiles with router markers
 record
 ============ ====== ===========================================================
 

@@ -60,7 +60,7 @@ The figures below come from the run named in each row; run 012's come from commi
 | Static IR drop per rail | 3 % | VDD 2.66 %, VSS 2.27 % | run 012, sign-off ir |
 | Power on the workload | judged | 0.110 W at SS | run 012, sign-off power |
 | Logic (gatesim, equiv, rtl, structure, crossings, size) | pass | pass, every check | run 012, sign-off |
-| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics pass; routing, clocks, SDC, constraints and exceptions had not ended when these figures were committed | run 012, sign-off |
+| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions pass; routing had not ended when these figures were committed | run 012, sign-off |
 | Shift simulation, routed netlist | 16 chains | 16 pass, both bad cases rejected | run 012, `make scan-sim` |
 
 The transform width is 8 bits, the allowed width nearest the cell-count target
