@@ -24,7 +24,7 @@ tree repair             kept      WNS -1.4 ps, TNS -0.002 ns, hold +1.2 ps, 118,
 mode repair             30.2      875 cells added (811 shift, 60 capture, 4 func);
                                   every mode met with placement estimates
 global route            11.0      no overflow, 601 mm; WNS -37.3 ps, hold -23.2 ps
-detailed route          105.3     0 violations after 5 iterations, 405 mm,
+detailed route          105.3     0 router violations after 5 iterations, 405 mm,
                                   1,029,416 vias
 timing ECO              \-        repairs done (345 cells added); re-route not
                                   finished when the pass stopped (section 4)
@@ -192,7 +192,9 @@ else.
 
 One run of the sign-off command with every check (``signoff run
 signoff/fde.toml --record -j 10``, 891aa63) judged the final database and GDS
-of the routed block before its ECO, in the build folder of section 5. Its
+of the routed block before its ECO, in the build folder of section 5. It took 85 minutes,
+and its verdict was SIGNOFF FAIL (23 passed; failed routing, power, ir; open
+slack, electrical). Its
 pending list was that of run 011 with the gatesim, equiv and rtl rows removed
 (they had passed on the mode repair's database), and rows for slack,
 electrical, power and ir. The results are below.
@@ -229,13 +231,19 @@ clocks       pass   27 of 27
 sdc          pass   32 of 32
 constrained  pass   26 of 26
 exceptions   pass   3 of 3
-routing,     open   had not ended when this record was committed: the routing
-goals,              check was re-checking tiles with router markers
-record
+slack        open   setup -18.3 ps (SS, func and capture, 5 endpoints); hold
+                    -10.7 ps (FF, func and shift, 48 endpoints), -17.3 ps
+                    (FF, capture), -1.9 ps (TT)
+electrical   open   23 pins over 320 ps at SS, worst 333.6 ps
+routing      fail   5 of 6: one M3 corner spacing marker between
+                    scan_en_buffer_1_55_net and u_acq.corr_dly.rd_data[31]
+                    at (19.899, 25.857) um
+goals        pass   2 of 2
+record       n/a    16 figures written to runs/signoff.csv
 ============ ====== ===========================================================
 
 The power and ir rows are removed from the pending list, since both checks
-now pass; the run's verdict counts them as failures only for the rows.
+now pass, and a routing row is added for the one marker; the run's verdict counts them as failures only for the rows.
 Setup misses by 18.3 ps at SS on five endpoints in func and capture, hold by
 10.7 ps at FF in func and shift and 17.3 ps in capture, and 23 pins at SS
 exceed 320 ps of slew by up to 13.6 ps. These are the figures that the ECO

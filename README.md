@@ -54,13 +54,13 @@ The figures below come from the run named in each row; run 012's come from commi
 | Detailed routing violations | 0 | 0 after 5 iterations (405 mm) | run 012 |
 | Skew per fast domain, routed | 80 ps | core 53.6 ps (SS), 52.3 ps (FF); adc 29.1 ps (SS), 20.1 ps (FF) | run 012, `make clock-figures` |
 | Insertion per controller, routed | 420 ps | core 362 to 366 ps (SS), 259 to 262 ps (FF); adc 265 to 270 ps (SS), 174 to 178 ps (FF) | run 012 |
-| Setup and hold, before the ECO | 0 ps | setup -18.3 ps (SS, func and capture); hold -10.7 ps (FF, func and shift), -17.3 ps (FF, capture) | run 012, sign-off slack |
+| Setup and hold, before the ECO | 0 ps | setup -18.3 ps (SS, func and capture); hold -10.7 ps (FF, func and shift), -17.3 ps (FF, capture), -1.9 ps (TT) | run 012, sign-off slack |
 | Setup and hold after the ECO's repairs, before its re-route | 0 ps | setup +0.7 ps (SS), hold +5.0 ps (FF), every mode | run 012, OpenROAD |
 | Slew, before the ECO | 320 ps | 23 pins over at SS, worst 333.6 ps (run 011: 76, worst 540 ps) | run 012, sign-off electrical |
 | Static IR drop per rail | 3 % | VDD 2.66 %, VSS 2.27 % | run 012, sign-off ir |
 | Power on the workload | judged | 0.110 W at SS | run 012, sign-off power |
 | Logic (gatesim, equiv, rtl, structure, crossings, size) | pass | pass, every check | run 012, sign-off |
-| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions pass; routing had not ended when these figures were committed | run 012, sign-off |
+| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions pass; routing fails on one M3 corner spacing marker | run 012, sign-off |
 | Shift simulation, routed netlist | 16 chains | 16 pass, both bad cases rejected | run 012, `make scan-sim` |
 
 The transform width is 8 bits, the allowed width nearest the cell-count target
@@ -102,6 +102,8 @@ and run. The main ones:
   the first). The sign-off run judged the routed database before the ECO, so
   setup misses by 18.3 ps and hold by up to 17.3 ps, and 23 pins by up to 13.6 ps
   of slew, which the ECO's repairs met before its re-route.
+- Sign-off's routing check finds one M3 corner spacing marker (run 012) that the
+  detailed router did not report.
 - The cell count is about twice the 50,000 of the plan even at W = 8.
 - The block buffer's changes of run 007 have no unit bench; they were compared with
   the earlier RTL in a harness outside the project, and the top bench covers them.
