@@ -110,6 +110,7 @@ and run. The main ones:
 - The clock controllers and the scan chains are checked by the project's own
   simulations without cell delays; the power check's activity also comes from a run
   without cell delays.
-- `make views` has not run on a routed database.
+- `make views` has run on a routed database only through `make -o` (run 012, the
+  database before the ECO); its views were not compared with anything.
 - `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files
   at both corners.
