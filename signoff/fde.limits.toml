@@ -91,3 +91,14 @@ max    = 256
 [[goal]]
 figure = "bench_max_detect_latency_cycles"    # FIGURE detect_latency_cycles, adc_clk cycles
 max    = 14
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze (54% starting utilization, 5:1)
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"           # 473.094 x 97.740 um die
+max    = 46240.21
+
+[[goal]]
+figure = "die_height_um"          # neighbors north and south: the strip cannot widen
+max    = 97.74
