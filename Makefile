@@ -40,9 +40,10 @@ LEF_FILES  := $(KIT_LEF)/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(foreach sram,$(SRAMS),$(KIT_LEF)/$(sram).lef)
 LIBS_SS    := $(call kit_libs,RVT LVT SLVT,SS)
+LIBS_TT    := $(call kit_libs,RVT LVT SLVT,TT)
 LIBS_FF    := $(call kit_libs,RVT LVT SLVT,FF)
 
-export MACRO_LIBS LEF_FILES LIBS_SS LIBS_FF
+export MACRO_LIBS LEF_FILES LIBS_SS LIBS_TT LIBS_FF
 
 $(BUILD)/lib/%.lib:
 	@mkdir -p $(@D)
@@ -120,6 +121,9 @@ export CLOCK_LAYERS    := M4-M7
 MODES      := func shift capture
 MODE_SDCS  := $(foreach mode,$(MODES),constraints/fde_$(mode).sdc)
 SDC_FILES  := $(wildcard constraints/*.sdc)
+# The flow's own constraints and the files that they source. The stages up to
+# global routing read no others, so a mode's file can change without them.
+FLOW_SDC_FILES := $(addprefix constraints/fde_,flow.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc)
 PLACED     := $(BUILD)/3_place.odb
 CHECKED    ?= $(BUILD)/3_ci.odb
 
@@ -128,7 +132,7 @@ export CHECK_BOUNDED_PORTS := core_rst_n adc_rst_n ring_rst_n scan_out*
 # =============================================================================
 # Stages
 # =============================================================================
-.PHONY: synth floorplan place check-flow ci-flow early fpcheck fpcheck-bad figures ci clean-flow
+.PHONY: synth floorplan place check-flow ci-flow early fpcheck fpcheck-bad figures scan-case scan-case-bad ci clean-flow
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_power.odb
@@ -153,7 +157,7 @@ $(BUILD)/3_1_scan.odb: $(BUILD)/2_3_power.odb flow/scan.py FORCE
 	@$(STAGE) 3_1_scan $@ --in $(STAGE_INPUTS) --env SCAN_EXCLUDE SCAN_DOMAINS \
 	  -- env IN_DB=$< OUT_DB=$@ SCAN_STEP=replace $(OPENROAD) -python -exit flow/scan.py
 
-$(BUILD)/3_2_global.odb: $(BUILD)/3_1_scan.odb flow/place.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF) FORCE
+$(BUILD)/3_2_global.odb: $(BUILD)/3_1_scan.odb flow/place.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF) FORCE
 	@$(STAGE) 3_2_global $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env PLACE_DENSITY PLACE_PAD DONT_USE \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/place.tcl
 
@@ -161,21 +165,21 @@ $(BUILD)/3_3_chains.odb: $(BUILD)/3_2_global.odb flow/scan.py FORCE
 	@$(STAGE) 3_3_chains $@ --in $(STAGE_INPUTS) --env SCAN_CHAINS SCAN_DOMAINS SCAN_LOCKUP SCAN_OUT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
 	  -- env IN_DB=$< OUT_DB=$@ SCAN_STEP=stitch $(OPENROAD) -python -exit flow/scan.py
 
-$(BUILD)/3_4_drv.odb: $(BUILD)/3_3_chains.odb flow/drv.tcl flow/load.tcl $(SDC_FILES) FORCE
+$(BUILD)/3_4_drv.odb: $(BUILD)/3_3_chains.odb flow/drv.tcl flow/load.tcl $(FLOW_SDC_FILES) FORCE
 	@$(STAGE) 3_4_drv $@ --in $(STAGE_INPUTS) --env DONT_USE SLVT_CELLS SYNTH_TIEHI SYNTH_TIELO \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/drv.tcl
 
-$(BUILD)/3_5_repair.odb: $(BUILD)/3_4_drv.odb flow/repair.tcl flow/load.tcl $(SDC_FILES) FORCE
+$(BUILD)/3_5_repair.odb: $(BUILD)/3_4_drv.odb flow/repair.tcl flow/load.tcl $(FLOW_SDC_FILES) FORCE
 	@$(STAGE) 3_5_repair $@ --in $(STAGE_INPUTS) --env DONT_USE SLVT_CELLS SETUP_MARGIN REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/repair.tcl
 
-$(PLACED): $(BUILD)/3_5_repair.odb flow/detail.tcl flow/load.tcl $(SDC_FILES) FORCE
+$(PLACED): $(BUILD)/3_5_repair.odb flow/detail.tcl flow/load.tcl $(FLOW_SDC_FILES) FORCE
 	@$(STAGE) 3_place $@ --in $(STAGE_INPUTS) --env DONT_USE \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/detail.tcl
 
 # CI legalizes the chained global placement without timing repair, which keeps
 # it within its time. Every check it runs is independent of repair.
-$(BUILD)/3_ci.odb: $(BUILD)/3_3_chains.odb flow/detail.tcl flow/load.tcl $(SDC_FILES) FORCE
+$(BUILD)/3_ci.odb: $(BUILD)/3_3_chains.odb flow/detail.tcl flow/load.tcl $(FLOW_SDC_FILES) FORCE
 	@$(STAGE) 3_ci $@ --in $(STAGE_INPUTS) --env DONT_USE \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/detail.tcl
 
@@ -205,7 +209,24 @@ fpcheck-bad:
 figures: $(CHECKED)
 	$(OPENROAD) -python -exit scripts/placement_figures.py $(CHECKED)
 
-ci-flow: check-flow fpcheck fpcheck-bad figures
+# The shift mode removes the scan flops' D checks and the capture mode their SI
+# checks, which holds only while every scan flop's SE is constant in that mode.
+scan-case: $(CHECKED) $(LIBS_SS) $(MODE_SDCS)
+	@mkdir -p $(BUILD)/scan_case
+	@for mode in shift capture; do \
+	  log=$(BUILD)/scan_case/$$mode.log; \
+	  env IN_DB=$(CHECKED) CASE_MODE=$$mode CASE_SDC=constraints/fde_$$mode.sdc NUM_THREADS=1 \
+	    $(OPENROAD) -exit scripts/scan_case.tcl > $$log 2>&1; status=$$?; \
+	  grep -E "^(SCAN-CASE|FAIL|Error)" $$log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN-CASE $$mode: [1-9][0-9]* scan flops, 0 with" $$log || exit 1; \
+	done
+
+scan-case-bad: $(CHECKED) $(LIBS_SS)
+	$(PYTHON) scripts/expect_failure.py "SE not at 1" -- \
+	  env IN_DB=$(CHECKED) CASE_MODE=shift CASE_SDC=tests/cases/scan_case/shift_scan_en_low.sdc NUM_THREADS=1 \
+	    $(OPENROAD) -exit scripts/scan_case.tcl
+
+ci-flow: check-flow fpcheck fpcheck-bad figures scan-case scan-case-bad
 
 early: $(CHECKED)
 	signoff run signoff/fde.toml --early $(CHECKED)
