@@ -209,8 +209,8 @@ fpcheck-bad:
 figures: $(CHECKED)
 	$(OPENROAD) -python -exit scripts/placement_figures.py $(CHECKED)
 
-# The shift mode removes the scan flops' D checks and the capture mode their SI
-# checks, which holds only while every scan flop's SE is constant in that mode.
+# The shift mode removes the scan flops' D checks, and capture times D as the
+# functional input. Each holds only while every scan flop's SE is constant.
 scan-case: $(CHECKED) $(LIBS_SS) $(MODE_SDCS)
 	@mkdir -p $(BUILD)/scan_case
 	@for mode in shift capture; do \

@@ -1,8 +1,9 @@
 # =============================================================================
 # scan_case.tcl : scan enable value at every scan flop under a mode
 # =============================================================================
-# The shift mode removes the scan flops' D checks and the capture mode their
-# SI checks. Both rest on the SE pin holding one constant in that mode.
+# The shift mode removes the scan flops' D checks, which rests on every SE pin
+# holding 1 there. Capture times D as the functional input, which rests on SE
+# holding 0.
 set mode $::env(CASE_MODE)
 set expected [dict get {shift 1 capture 0} $mode]
 
