@@ -746,8 +746,8 @@ every data port in shift            in, out     scan_clk         5000
 9.4 Exceptions
 --------------
 
-Every exception is listed below with its reason. There is no false path on setup and no
-clock group in the mode constraints.
+Every exception is listed below with its reason. The mode constraints hold no clock
+group, and one false path covers setup, on the scan flops' D pins in shift.
 
 =============================================== ================ =======================================
 Exception                                       Modes            Reason
@@ -766,6 +766,9 @@ scan_out from, the core_clk and adc_clk                          scan_clk period
 registers                                                        pulses
 max delay 888.9 ps from the controller          shift, capture   the state machine sets the scan gate
 registers to their scan gate enables; no hold                    while the tester holds scan_clk low
+false path to the D pin of every scan flop      shift            scan_en holds every SE pin at 1, so
+                                                                 D is never sampled; the kit's D arcs
+                                                                 ignore SE (``make scan-case``)
 disabled arcs at the clock switches             shift, capture   section 9.2
 case analysis 0 on the scan gate enables        func             the state machines and the ring mux
                                                                  hold the scan gates shut
@@ -807,8 +810,14 @@ floorplan and scan       ``fpcheck``                    starting utilization out
                                                         lengths more than 5 % apart, a scan flop on no
                                                         chain, a domain change without a lockup latch
 placement figures        ``figures``                    an SLVT share above 32 % of cells
+scan enable constants    ``scan-case``                  a scan flop whose SE pin is not at 1 under the
+                                                        shift constraints or not at 0 under the
+                                                        capture constraints, or no scan flop found
 bad case                 ``fpcheck-bad``                the floorplan check or the figures accepting
                                                         ``tests/cases/fpcheck/bad.def``
+bad case                 ``scan-case-bad``              ``scan-case`` accepting the shift constraints
+                                                        with ``scan_en`` held at 0
+                                                        (``tests/cases/scan_case``)
 ======================== ============================== ============================================
 
 ``check-flow`` reads the placed block once with each mode's constraints and once with the
