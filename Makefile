@@ -215,7 +215,7 @@ early: $(CHECKED)
 # =============================================================================
 UNITS := macros fft acq frontend fifo regroup chanest binmul tracker ring
 
-.PHONY: model cases units unit-mutants occ reset-sim scan-sim $(addprefix unit-,$(UNITS)) bench mutants
+.PHONY: model cases units unit-mutants occ occ-sdf reset-sim scan-sim $(addprefix unit-,$(UNITS)) bench mutants
 
 model:
 	$(PYTHON) -m pytest model/tests -q
@@ -238,6 +238,14 @@ unit-mutants:
 
 occ:
 	$(MAKE) -C tests/occ all bad
+
+# The controllers on the routed netlist with SDF delays at SS and FF. DB
+# names another routed database, with its SPEF beside it.
+DB ?= $(BUILD)/6_final.odb
+
+occ-sdf: $(LIBS_SS) $(LIBS_FF)
+	$(MAKE) -C tests/occ_sdf occ-sdf DB=$(abspath $(DB)) BUILD=$(abspath $(BUILD))/occ_sdf \
+	  LIBS_SS="$(abspath $(LIBS_SS))" LIBS_FF="$(abspath $(LIBS_FF))" MACRO_LIBS="$(MACRO_LIBS)"
 
 reset-sim:
 	$(MAKE) -C tests/reset reset-sim
