@@ -90,7 +90,7 @@ define simulate
 	  -DCAPTURE_EN=test_capture_$(3) '-DSDF_FILE="$(1)/cone.sdf"' -o $(1)/sim.vvp -s occ_sdf_tb \
 	  $(BENCH) $(1)/cone.v $(BUILD)/cells.v > $(1)/build.log 2>&1
 	vvp -n $(1)/sim.vvp -sdf-warn +period_ps=$(call sdc_period,$(3)) > $(1)/sim.log
-	$(PYTHON) $(CHECK) $(1)/sim.log --domain $(3) --sdc-period $(call sdc_period,$(3)) --path $(1)/cone.json \
+	$(PYTHON) $(CHECK) $(1)/sim.log --domain $(3) --corner $(2) --sdc-period $(call sdc_period,$(3)) --path $(1)/cone.json \
 	  | tee $(1)/check.log
 endef
 

@@ -205,6 +205,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
     parser.add_argument("--domain", required=True)
+    parser.add_argument("--corner", required=True)
     parser.add_argument("--sdc-period", type=float, required=True, help="functional period of the SDC in ps")
     parser.add_argument("--path", required=True, help="leaf and tree delays written with the cone")
     args = parser.parse_args()
@@ -237,7 +238,9 @@ def main():
         if captures:
             highs = [h for c in captures for h in c[:2]]
             spacings = [c[2] for c in captures]
-            print(f"PULSES {args.domain} {point}: captures {len(captures)}, high {min(highs):.1f} to {max(highs):.1f} ps, "
+            lows = [c[2] - c[0] for c in captures]
+            print(f"PULSES {args.domain} {args.corner.upper()} {point}: captures {len(captures)}, "
+                  f"high {min(highs):.1f} to {max(highs):.1f} ps, low between {min(lows):.1f} to {max(lows):.1f} ps, "
                   f"spacing {min(spacings):.1f} to {max(spacings):.1f} ps, "
                   f"shortest high {summary['shortest']['high'][0]:.1f} ps, "
                   f"shortest low {summary['shortest']['low'][0]:.1f} ps, "

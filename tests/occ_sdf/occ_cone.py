@@ -426,6 +426,7 @@ def write_cone(args, netlist, sdf, keep, leaf, output_cell, case):
             pin = pin_map.get(pin, pin)
         return f"{names[instance]}/{pin}"
 
+    widened = 0
     with open(args.out_sdf, "w") as out:
         out.writelines(sdf.header)
         out.write(" (CELL\n  (CELLTYPE \"fde\")\n  (INSTANCE)\n  (DELAY\n   (ABSOLUTE\n")
@@ -470,11 +471,14 @@ def write_cone(args, netlist, sdf, keep, leaf, output_cell, case):
                 if case and case.get("kind") == "sdf" and name.endswith(case["instance"]) \
                         and stripped.startswith("(IOPATH") and stripped.split()[1:3] == case["arc"]:
                     line = widen(line, case["rise_ns"], case["fall_ns"])
+                    widened += 1
                     print(f"CASE {args.case}: {name} arc {' '.join(case['arc'])} rise +{case['rise_ns']} ns, "
                           f"fall +{case['fall_ns']} ns")
                 out.write(line)
             out.write(" )\n")
         out.write(")\n")
+    if case and case.get("kind") == "sdf" and widened != 1:
+        raise SystemExit(f"error: case arc {case['arc']} of {case['instance']} found {widened} times")
 
     with open(args.out_points, "w") as out:
         out.write(f"`define OCC_OUT  dut.{names[output_cell]}.Y\n")
