@@ -92,7 +92,8 @@ def check_point(events, point, period, sdc_period, start, end, failures):
     # no short phase anywhere, switches included
     shortest = {"high": (float("inf"), 0.0), "low": (float("inf"), 0.0)}
     short = {"high": [], "low": []}
-    for kind, begin, finish in phases(events, point, start, end):
+    all_phases = phases(events, point, start, end)
+    for kind, begin, finish in all_phases:
         width = finish - begin
         if width < shortest[kind][0]:
             shortest[kind] = (width, begin)
@@ -161,6 +162,11 @@ def check_point(events, point, period, sdc_period, start, end, failures):
                 detail = f"{len(outs)} pulses after settling"
             if not good:
                 failures.append(f"{label}: func at {begin:.1f} ps: clock does not follow func_clk")
+        switching = [(b, f) for k, b, f in all_phases if begin - period <= b < settled + period]
+        if begin > start and switching:
+            width = min(f - b for b, f in switching)
+            detail += f"; shortest phase while switching {width:.1f} ps"
+            summary["switching"] = min(summary.get("switching", width), width)
         print(f"{kind:8} {begin:10.1f} {finish:10.1f}  {detail}")
 
     print(f"shortest high phase {shortest['high'][0]:.1f} ps at {shortest['high'][1]:.1f} ps, "
@@ -242,6 +248,7 @@ def main():
             print(f"PULSES {args.domain} {args.corner.upper()} {point}: captures {len(captures)}, "
                   f"high {min(highs):.1f} to {max(highs):.1f} ps, low between {min(lows):.1f} to {max(lows):.1f} ps, "
                   f"spacing {min(spacings):.1f} to {max(spacings):.1f} ps, "
+                  f"shortest at a switch {summary.get('switching', float('nan')):.1f} ps, "
                   f"shortest high {summary['shortest']['high'][0]:.1f} ps, "
                   f"shortest low {summary['shortest']['low'][0]:.1f} ps, "
                   f"insertion {summary.get('insertion', float('nan')):.1f} ps")
