@@ -434,7 +434,118 @@ The clock gate check of the fft bench also fails on the ``fde_fft_inv`` survivor
 gate then opens outside reset (target ``mutant-inv-run``). The other three have no unit
 bench check.
 
-6. Not covered
+6. Controller simulation with routed delays
+-------------------------------------------
+
+``make occ-sdf`` runs each clock controller on the routed netlist with its cell and wire
+delays, at SS and at FF. ``DB`` names the routed database (default
+``build/fde/6_final.odb``), and its extracted SPEF is read from beside it. The ring clock
+select has no controller and is not part of this simulation.
+
+6.1 Delays and netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's SDF is written in an OpenROAD session of its own, which reads that
+corner's Liberty files in the way the flow does (without the clock gates' arc
+conditions), the database, its SPEF and the flow's constraints, which set the driving
+cell of every port. The SDF carries the delay calculator's arc delays without derates.
+The SS simulation takes its late values and the FF simulation its early ones.
+
+Each controller is simulated in Icarus on its cone of the routed netlist: every cell of
+the controller, every cell in their fanin back to the ports, and the clock tree path
+from the controller's output gate (``occ_clk_or``) to one register clock pin. That
+register is the ungated one whose clock arrives last at the corner. The cone keeps the
+delays of the whole netlist, since the SDF was written from it, so the cells left out
+still load their nets. The whole netlist was not simulated. The kit's cell models are
+read in place and written to the build folder for each threshold voltage, with a time
+precision of 1 fs and without the edge-sensitive ``ifnone`` paths that Icarus rejects.
+
+The bench steps through func, shift (8 scan_clk pulses), capture, shift, capture,
+shift, capture, shift and func, with scan_en falling at three phases of the functional
+clock. Each capture carries one ring capture pulse on scan_clk, 40 ns after scan_en
+falls, which must not reach the domain.
+
+6.2 Checks
+~~~~~~~~~~
+
+The checks are given in the next table. They apply at the controller's output and at
+the leaf clock pin, from the first functional window to the end of the run.
+
+================== =================================================================
+Check              Rule
+================== =================================================================
+short phase        no high or low phase shorter than 45 % of the SDC period
+                   (400.0 ps for core_clk, 511.4 ps for adc_clk), switches included
+capture            exactly two pulses, one period apart within 1 %, each high for
+                   45 % to 55 % of the period
+shift              one pulse for every scan_clk pulse after 12 functional cycles of
+                   settling, before the next scan_clk fall
+func               one pulse for every func_clk pulse after settling, one period apart
+annotation         the delays from the functional clock port to the output and from
+                   the output to the leaf equal the sums of the SDF's values within
+                   0.5 ps, in both directions
+simulator          no SDF warning or error from Icarus, and no unknown level
+================== =================================================================
+
+6.3 Results
+~~~~~~~~~~~
+
+The results on run 012's routed database (``6_final.odb`` with its ``6_final.spef``) are
+given in the next table. Every run passes. The pulses of the three captures are the
+same to 0.1 ps, their spacing equals the period, and no switch gives a shorter phase
+than the functional ones. The core leaf is
+``u_tracker.u_rot1.point[8][27]_reg`` (11 stages below the output) and the adc leaf
+``u_acq.u_correlator.u_lattice.u_stage2.p_out[59]_reg`` (6 stages), at both corners.
+
+====== ====== ====== ============ ============= ============== ============= =========
+Domain Corner Point  Capture high Low between   Shortest phase Limit         From port
+                     (ps)         pulses (ps)   (ps)           (ps)          (ps)
+====== ====== ====== ============ ============= ============== ============= =========
+core   SS     output 453.2        435.7         435.7          400.0         122.9
+core   SS     leaf   482.6        406.3         406.3          400.0         406.3
+core   FF     output 447.3        441.6         441.6          400.0         70.8
+core   FF     leaf   455.4        433.5         433.5          400.0         265.0
+adc    SS     output 574.1        562.3         562.3          511.4         140.5
+adc    SS     leaf   586.2        550.2         550.2          511.4         318.7
+adc    FF     output 571.1        565.3         565.3          511.4         79.6
+adc    FF     leaf   574.2        562.2         562.2          511.4         197.7
+====== ====== ====== ============ ============= ============== ============= =========
+
+Every path stretches the high phase, because the cells fall more slowly than they
+rise. The core leaf at SS has the least margin, 6.3 ps: the input tree and the clock
+gate add 8.8 ps to the high phase and the tree below the output 29.4 ps more (283.4 ps
+rise against 312.8 ps fall).
+
+6.4 Bad cases
+~~~~~~~~~~~~~
+
+Each case in ``tests/cases/occ_sdf/`` is applied to the core cone at SS and must be
+rejected, through ``scripts/expect_failure.py``. The results are listed below.
+
+============ ======================================================== ===================
+Case         Fault                                                    Result
+============ ======================================================== ===================
+and_gate     functional clock gate replaced by an AND gate with the   rejected, 54.0 ps
+             gate's clock delays                                      runt and 3 pulses
+                                                                      per capture
+slow_rise    100 ps added to the rise of the output gate's            rejected, 353.2 ps
+             functional input in the SDF                              high phases
+============ ======================================================== ===================
+
+6.5 Limits
+~~~~~~~~~~
+
+Icarus ignores SDF entries under COND, so the cone's SDF leaves them out, and the
+run fails if a clock cell of the cone has an arc with COND entries only. No arc of the
+cones of run 012 depends on them. The timing checks of the cell models are not run and
+the SDF's TIMINGCHECK entries are left out, so setup, hold and width at the
+controller's registers and latches are left to static timing. Path delays are
+inertial in Icarus, so a runt narrower than the next cell's delay is filtered before it
+reaches an observed pin. The clock ports switch with no transition time, and the delays
+of the first stages assume the flow's driving cell. The SDF sessions take about 4.5
+minutes and 2.5 GB each, each cone 30 s and each simulation under a second.
+
+7. Not covered
 --------------
 
 The bench does not cover the following.
