@@ -21,10 +21,10 @@ def read_log(path):
     messages = []
     with open(path) as log:
         for line in log:
-            if line.startswith("SDF ") or "VPI error" in line or line.startswith("ERROR"):
-                messages.append(line.strip())
             fields = line.split()
             if len(fields) != 4 or fields[0] != "EV":
+                if line.strip() and "$finish called at" not in line:
+                    messages.append(line.strip())
                 continue
             time, name, value = float(fields[1]), fields[2], fields[3]
             if name == "period":
@@ -217,7 +217,7 @@ def main():
     args = parser.parse_args()
 
     events, values, messages = read_log(args.log)
-    failures = [f"simulator: {message}" for message in messages]
+    failures = [f"simulator: {message}" for message in messages[:10]]
     period = values.get("period")
     if not period or any(point not in events for point in POINTS) or "mode" not in events:
         print(f"OCC SDF FAIL {args.domain}: the log holds no events")
