@@ -52,7 +52,7 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL) $(SPEF) $(VIEWS)/$(TOP)_func.sdc flow/view_lib.t
 # scripts. Every step after the GDS runs even when one before it fails, and the
 # target fails if any did. The clock figures, floorplan check and placement
 # figures read the final database, and the scan simulation reads its netlist.
-OWN_CHECKS := clock-figures clock-figures-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ reset-sim
+OWN_CHECKS := clock-figures clock-figures-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ occ-sdf reset-sim
 
 # signoff/fde.toml names the files of the default build folder.
 ifeq ($(BUILD),build/fde)
