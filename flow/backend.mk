@@ -32,6 +32,25 @@ export FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7
 # on the clock tree database with placement estimates, ahead of routing, and on
 # the routed database with extracted parasitics, as its ECO.
 export ECO_MODES      := shift capture func
+# Design-rule repair before routing keeps a share in % of the slew and
+# capacitance limits free, since routed nets came out slower than estimated
+# (run 012: 23 pins at up to 333.6 ps, against 320, on nets that met the limit
+# on placement estimates). Extracted parasitics need none.
+MODES_SLEW_MARGIN     := 10
+GLOBAL_SLEW_MARGIN    := 10
+ROUTED_SLEW_MARGIN    := 0
+# Setup and hold margins in ps of each repair, by the parasitics it works on,
+# and the extra hold margin of the capture mode's scan_in paths. The global
+# route margins are derived in doc/units/flow.rst, section 8.9.
+MODES_SETUP_MARGIN    := $(SETUP_MARGIN)
+MODES_HOLD_MARGIN     := $(HOLD_MARGIN)
+MODES_PORT_MARGIN     := 30
+GLOBAL_SETUP_MARGIN   := 0
+GLOBAL_HOLD_MARGIN    := 12
+GLOBAL_PORT_MARGIN    := 30
+ROUTED_SETUP_MARGIN   := 0
+ROUTED_HOLD_MARGIN    := 2
+ROUTED_PORT_MARGIN    := 0
 
 # ---- clock figures ----------------------------------------------------------
 CLOCKED       ?= $(BUILD)/4_cts.odb
@@ -41,74 +60,102 @@ FIGURES_DIR   := $(BUILD)/clock_figures
 # =============================================================================
 # Stages
 # =============================================================================
-.PHONY: cts modes route droute eco final gds picture clock-figures clock-figures-bad clock-figures-case
+.PHONY: cts modes route grt-repair droute eco final gds picture clock-figures clock-figures-bad clock-figures-case
 
 cts:     $(BUILD)/4_cts.odb
 modes:   $(BUILD)/4_2_modes.odb
 route:   $(BUILD)/5_1_grt.odb
+grt-repair: $(BUILD)/5_1_repair.odb
 droute:  $(BUILD)/5_route.odb
 eco:     $(BUILD)/5_2_eco.odb
 final:   $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 picture: $(BUILD)/6_final.png
 
-$(BUILD)/4_1_tree.odb: $(PLACED) flow/cts.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/4_1_tree.odb: $(PLACED) flow/cts.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 4_1_tree $@ --in $(filter-out %.lib,$^) --env DONT_USE CTS_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
 	  CTS_GATE_CELL CTS_ROOT_SWITCH CTS_GATE_SINKS CTS_TRIM_SKEW \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/cts.tcl
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 4_cts $@ --in $(filter-out %.lib,$^) --env DONT_USE SLVT_CELLS CTS_LAYERS SETUP_MARGIN HOLD_MARGIN \
 	  REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/cts_repair.tcl
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_modes.odb flow/route.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_modes.odb flow/route.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 5_1_grt $@ --in $(filter-out %.lib,$^) --env SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/route.tcl
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/droute.tcl flow/load.tcl $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/5_route.odb: $(BUILD)/5_1_repair.odb flow/droute.tcl flow/load.tcl $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 5_route $@ --in $(filter-out %.lib,$^) --env SIGNAL_LAYERS CTS_LAYERS FILL_CELLS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/droute.tcl
 
 # One session for each mode's figures and repair, since a session holds one
 # mode's constraints, then one that restores the routing, and the figures of
 # every mode again. With extracted parasitics, each database gets a session of
-# its own for extraction. $(1): stage, $(2): parasitics (placement or
+# its own for extraction. $(1): stage, $(2): parasitics (placement, global or
 # extracted), $(3): working folder.
 eco_spef = $(if $(filter extracted,$(2)),$(3)/$(4).spef)
 eco_rcx  = $(if $(filter extracted,$(2)),[ -f $(3)/$(5).spef ] || \
            env ECO_STEP=extract IN_DB=$(4) ECO_SPEF=$(3)/$(5).spef $(ECO);)
 ECO      = env ECO_PARASITICS=$(2) $(OPENROAD) -exit flow/eco.tcl
 
+# The figures of every mode on one database, in sessions side by side, each
+# with a thread. $(4): database, $(5): name of the figures.
+eco_reports = status=0; pids=; \
+  for mode in $(ECO_MODES); do \
+    env NUM_THREADS=1 ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=$(5) IN_DB=$(4) \
+      ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),$(5)) $(ECO) > $(3)/$(5)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  grep -h -E "^ECO|ERROR|Error" $(foreach mode,$(ECO_MODES),$(3)/$(5)_$(mode).log); \
+  [ $$status -eq 0 ];
+
 define eco_stage
-@ECO_PARASITICS=$(2) $(STAGE) $(1) $@ --in $(filter-out %.lib,$^) --env DONT_USE SETUP_MARGIN HOLD_MARGIN \
-  REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
+@ECO_PARASITICS=$(2) $(STAGE) $(1) $@ --in $(filter-out %.lib,$^) --env DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN \
+  ECO_SLEW_MARGIN REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
   ECO_MODES ECO_PARASITICS \
   -- sh -c 'set -e; rm -rf $(3); mkdir -p $(3); \
     $(call eco_rcx,$(1),$(2),$(3),$<,input) \
-    for mode in $(ECO_MODES); do \
-      env ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=input IN_DB=$< ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),input) $(ECO); \
-    done; \
+    $(call eco_reports,$(1),$(2),$(3),$<,input) \
+    if ! grep -q "needs repair" $(3)/input_*.log; then \
+      echo "ECO every mode meets its margins, so the input is kept"; cp $< $@; exit 0; \
+    fi; \
     db=$<; name=input; \
     for mode in $(ECO_MODES); do \
       $(call eco_rcx,$(1),$(2),$(3),$$db,$$name) \
       env ECO_STEP=repair ECO_MODE=$$mode IN_DB=$$db OUT_DB=$(3)/$$mode.odb ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),$$name) $(ECO); \
       db=$(3)/$$mode.odb; name=$$mode; \
     done; \
-    env ECO_STEP=route IN_DB=$$db OUT_DB=$@ $(ECO); \
+    $(if $(filter extracted,$(2)),env ECO_STEP=route IN_DB=$$db OUT_DB=$@ $(ECO),cp $$db $@); \
     $(call eco_rcx,$(1),$(2),$(3),$@,output) \
-    for mode in $(ECO_MODES); do \
-      env ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=output IN_DB=$@ ECO_SPEF=$(call eco_spef,$(1),$(2),$(3),output) $(ECO); \
-    done'
+    $(call eco_reports,$(1),$(2),$(3),$@,output)'
 endef
 
-$(BUILD)/4_2_modes.odb: $(BUILD)/4_cts.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/4_2_modes.odb: export ECO_SETUP_MARGIN := $(MODES_SETUP_MARGIN)
+$(BUILD)/4_2_modes.odb: export ECO_HOLD_MARGIN  := $(MODES_HOLD_MARGIN)
+$(BUILD)/4_2_modes.odb: export ECO_PORT_HOLD_MARGIN := $(MODES_PORT_MARGIN)
+$(BUILD)/4_2_modes.odb: export ECO_SLEW_MARGIN := $(MODES_SLEW_MARGIN)
+$(BUILD)/4_2_modes.odb: $(BUILD)/4_cts.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,4_2_modes,placement,$(BUILD)/modes)
 
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+# The same repair on the global route's parasitics, so that detailed routing
+# starts from a block that meets timing with margin.
+$(BUILD)/5_1_repair.odb: export ECO_SETUP_MARGIN := $(GLOBAL_SETUP_MARGIN)
+$(BUILD)/5_1_repair.odb: export ECO_HOLD_MARGIN  := $(GLOBAL_HOLD_MARGIN)
+$(BUILD)/5_1_repair.odb: export ECO_PORT_HOLD_MARGIN := $(GLOBAL_PORT_MARGIN)
+$(BUILD)/5_1_repair.odb: export ECO_SLEW_MARGIN := $(GLOBAL_SLEW_MARGIN)
+$(BUILD)/5_1_repair.odb: $(BUILD)/5_1_grt.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+	$(call eco_stage,5_1_repair,global,$(BUILD)/grt_repair)
+
+$(BUILD)/5_2_eco.odb: export ECO_SETUP_MARGIN := $(ROUTED_SETUP_MARGIN)
+$(BUILD)/5_2_eco.odb: export ECO_HOLD_MARGIN  := $(ROUTED_HOLD_MARGIN)
+$(BUILD)/5_2_eco.odb: export ECO_PORT_HOLD_MARGIN := $(ROUTED_PORT_MARGIN)
+$(BUILD)/5_2_eco.odb: export ECO_SLEW_MARGIN := $(ROUTED_SLEW_MARGIN)
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,5_2_eco,extracted,$(BUILD)/eco)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_eco.odb flow/final.tcl flow/load.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF)
+$(BUILD)/6_final.odb: $(BUILD)/5_2_eco.odb flow/final.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 6_final $@ --in $(filter-out %.lib,$^) \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/final.tcl
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : mode-by-mode timing repair on the routed block
+# eco.tcl : mode-by-mode timing repair
 # =============================================================================
 set_thread_count $::env(NUM_THREADS)
 source [file dirname [info script]]/liberty.tcl
@@ -7,15 +7,20 @@ source [file dirname [info script]]/liberty.tcl
 set step $::env(ECO_STEP)
 
 # -----------------------------------------------------------------------------
-# Routed database
+# Database at every corner
 # -----------------------------------------------------------------------------
 # Every step is a session of its own, which holds one mode. A second mode read
 # into a session gets no corners, and after sta::clear_sta the port budget
-# procedure refuses every port that had a budget before.
-define_corners ss ff
+# procedure refuses every port that had a budget before. Hold is repaired at
+# TT too, since sign-off judges it there.
+set corners {ss tt ff}
+define_corners {*}$corners
 set removed 0
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] { incr removed [read_liberty_ungated $lib -corner ss] }
-foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS)] { incr removed [read_liberty_ungated $lib -corner ff] }
+foreach corner $corners {
+  foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
+    incr removed [read_liberty_ungated $lib -corner $corner]
+  }
+}
 if {!$removed} { error "no clock gate arc condition found in the Liberty files" }
 read_db $::env(IN_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -29,13 +34,17 @@ set block [ord::get_db_block]
 # placement estimate.
 proc read_parasitics {spef} {
   set_wire_rc -clock -layer M5
+  if {$::env(ECO_PARASITICS) eq "global"} {
+    estimate_parasitics -global_routing
+    return
+  }
   estimate_parasitics -placement
   if {$spef eq ""} return
-  foreach corner {ss ff} { read_spef -corner $corner $spef }
+  foreach corner $::corners { read_spef -corner $corner $spef }
 }
 
 proc report_mode {mode when} {
-  foreach corner {ss ff} {
+  foreach corner $::corners {
     puts [format "ECO %s %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps (%s)" \
       $mode [string toupper $corner] \
       [worst_slack -scene $corner -max] [total_negative_slack -scene $corner -max] \
@@ -47,11 +56,137 @@ proc report_mode {mode when} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $when]
 }
 
+proc mode_meets_margins {} {
+  foreach corner $::corners {
+    if {[worst_slack -scene $corner -max] < $::env(ECO_SETUP_MARGIN)} { return 0 }
+    if {[worst_slack -scene $corner -min] < $::env(ECO_HOLD_MARGIN)} { return 0 }
+  }
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
+}
+
+# ---- threshold voltage swaps -------------------------------------------------
+# The kit's R, L and SL cells of one size share their outline and pins, so a
+# swap keeps every wire. A swap is taken only where both masters' pins match.
+set vt_order {R L SL}
+set vt_pairs [dict create]
+
+proc vt_variant {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} { return "" }
+  set index [expr {[lsearch $::vt_order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $::vt_order]} { return "" }
+  set name $stem[lindex $::vt_order $index]
+  if {[dict exists $::vt_pairs $master,$name]} { return [dict get $::vt_pairs $master,$name] }
+
+  set result $name
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $name]} { set result "" }
+  }
+  set db   [ord::get_db]
+  set from [$db findMaster $master]
+  set to   [$db findMaster $name]
+  if {$to eq "NULL" || [$from getWidth] != [$to getWidth] || [$from getHeight] != [$to getHeight]} {
+    set result ""
+  } elseif {$result ne ""} {
+    foreach mterm [$from getMTerms] {
+      set other [$to findMTerm [$mterm getName]]
+      if {$other eq "NULL"} { set result ""; break }
+      set box [$mterm getBBox]
+      set other_box [$other getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne \
+          [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+        set result ""
+        break
+      }
+    }
+  }
+  dict set ::vt_pairs $master,$name $result
+  return $result
+}
+
+# Combinational cells that drive a pin of the path
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} continue
+    if {[get_property $pin direction] ne "output"} continue
+    set name [get_full_name $cell]
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG|TIE)} [get_property $cell ref_name]]} continue
+    lappend cells $name
+  }
+  return $cells
+}
+
+# Every corner's library holds the cell, and any one of them names the master.
+proc swap_cell {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+# The cells of every path are collected before the first swap, since a swap
+# leaves the paths already found stale.
+proc failing_cells {paths} {
+  set cells {}
+  foreach path $paths {
+    foreach name [path_cells $path] { dict set cells $name 1 }
+  }
+  return [dict keys $cells]
+}
+
+proc output_slack {name} {
+  set pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  return [get_property [lindex $pins 0] slack_max]
+}
+
+# Setup at SS: every cell on a failing path goes one step faster, for a few
+# rounds.
+proc swap_for_setup {margin} {
+  set swaps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    set before $swaps
+    foreach name [failing_cells $paths] {
+      set faster [vt_variant [get_property [get_cells $name] ref_name] 1]
+      if {$faster eq ""} continue
+      swap_cell $name $faster
+      incr swaps
+    }
+    if {$swaps == $before} break
+  }
+  return $swaps
+}
+
+# Hold: a cell on a failing path goes one step slower where its setup slack is
+# at least room ps above the margin. Swaps that leave the setup slack through
+# the cell under the margin are taken back.
+proc swap_for_hold {hold_margin setup_margin room} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  set chosen [dict create]
+  foreach name [failing_cells $paths] {
+    set master [get_property [get_cells $name] ref_name]
+    set slower [vt_variant $master -1]
+    if {$slower eq "" || [output_slack $name] < $setup_margin + $room} continue
+    dict set chosen $name $master
+  }
+  dict for {name master} $chosen { swap_cell $name [vt_variant $master -1] }
+
+  set kept 0
+  dict for {name master} $chosen {
+    if {[output_slack $name] < $setup_margin} {
+      swap_cell $name $master
+    } else {
+      incr kept
+    }
+  }
+  return $kept
 }
 
 proc mode_sdc {mode} {
@@ -119,6 +254,7 @@ switch $step {
     read_parasitics $::env(ECO_SPEF)
     mode_sdc $::env(ECO_MODE)
     report_mode $::env(ECO_MODE) $::env(ECO_WHEN)
+    puts "ECO $::env(ECO_MODE): [expr {[mode_meets_margins] ? {meets its margins} : {needs repair}}] ($::env(ECO_WHEN))"
   }
 
   repair {
@@ -126,11 +262,28 @@ switch $step {
     set_dont_use $::env(DONT_USE)
 
     # Filler cells would hold new cells out of their rows. They are placed
-    # again once the routing is restored.
+    # again once the routing is restored. On the global route, the router
+    # follows every change from here and routes the changed nets at the end.
     remove_fillers
+    if {$::env(ECO_PARASITICS) eq "global"} {
+      foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layers $adjustment
+      }
+      global_route -start_incremental
+    }
     read_parasitics $::env(ECO_SPEF)
     mode_sdc $mode
     report_mode $mode "before repair"
+
+    # The scan_in ports' budgets count from the scan_clk tree's arrival, so
+    # their hold paths into the chain heads in capture lose more than the rest
+    # once routed (run 012: 12 to 28 ps at FF against the global route
+    # estimate). Those paths get a margin of their own, in this session only,
+    # on top of the constraints' 8 ps.
+    if {$mode eq "capture" && $::env(ECO_PORT_HOLD_MARGIN) > 0} {
+      set_clock_uncertainty -hold [expr {8.0 + $::env(ECO_PORT_HOLD_MARGIN)}] \
+        -from [get_clocks scan_clk] -to [get_clocks {core_clk adc_clk}]
+    }
 
     set cells [dict create]
     foreach inst [$block getInsts] {
@@ -145,33 +298,52 @@ switch $step {
     # The design rules come first, since their buffers change the delays that
     # the timing repair works from. Nothing repairs them after the tree stage
     # otherwise, and routed wires are longer than the placement estimates.
-    repair_design
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
-    # ---- hold at both corners, setup at SS ------------------------------------
-    # Hold buffers must leave the mode's setup slack above SETUP_MARGIN. A hold
+    # ---- threshold voltage swaps on the routed block ---------------------------
+    # Swaps keep the routing, so they come ahead of sizing and buffers.
+    set setup_swaps 0
+    set hold_swaps  0
+    if {$::env(ECO_PARASITICS) eq "extracted"} {
+      set setup_swaps [swap_for_setup $::env(ECO_SETUP_MARGIN)]
+      set hold_swaps  [swap_for_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) 50.0]
+      puts "ECO $mode swaps: $setup_swaps faster for setup, $hold_swaps slower for hold"
+      report_mode $mode "after swaps"
+    }
+
+    # ---- hold at every corner, setup at SS -------------------------------------
+    # Hold buffers must leave the mode's setup slack above its margin. A hold
     # repair can stop with endpoints left (RSZ-0064), so it runs twice. Setup
     # repair keeps its buffers, because the hold buffers of the test modes look
     # redundant in the functional mode.
     foreach pass {1 2} {
-      repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     }
     if {$mode eq "func"} {
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
         -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
     }
 
     # ---- legalize the new and resized cells only ------------------------------
+    # A threshold voltage swap keeps its place and wires.
     set inserted 0
     set resized  0
+    set swapped  0
     set movable [dict create]
     foreach inst [$block getInsts] {
       set name [$inst getName]
+      set master [[$inst getMaster] getName]
       if {![dict exists $cells $name]} {
         incr inserted
         dict set movable $name 1
-      } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
-        incr resized
-        dict set movable $name 1
+      } elseif {[set old [lindex [dict get $cells $name] 0]] ne $master} {
+        if {[vt_variant $old 1] eq $master || [vt_variant $old -1] eq $master || \
+            [vt_variant $old 2] eq $master || [vt_variant $old -2] eq $master} {
+          incr swapped
+        } else {
+          incr resized
+          dict set movable $name 1
+        }
       }
     }
     set locked {}
@@ -185,6 +357,7 @@ switch $step {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
     global_connect
+    if {$::env(ECO_PARASITICS) eq "global"} { global_route -end_incremental -verbose }
 
     # ---- nets whose pins changed or moved lose their wires ---------------------
     set changed {}
@@ -221,18 +394,13 @@ switch $step {
     }
 
     report_mode $mode "after repair"
-    puts [format "ECO %s cells: %d inserted, %d resized, %d others moved, %d nets changed, %d wires removed" \
-      $mode $inserted $resized $moved [dict size $changed] $unwired]
+    puts [format "ECO %s cells: %d inserted, %d resized, %d swapped, %d others moved, %d nets changed, %d wires removed" \
+      $mode $inserted $resized $swapped $moved [dict size $changed] $unwired]
     write_db $::env(OUT_DB)
   }
 
   route {
-    if {$::env(ECO_PARASITICS) eq "placement"} {
-      puts "ECO routing not restored: the input has placement estimates and no wires"
-      write_db $::env(OUT_DB)
-    } else {
-      restore_routing $block
-    }
+    restore_routing $block
   }
 
   default {

@@ -595,13 +595,17 @@ repairs before routing never see a mode's case analysis or its port budgets. Wit
 mode constraints, hold fails in shift on functional crossings that are timed from
 ``scan_clk`` to ``scan_clk``, and in capture on the ``scan_in`` ports into the core
 registers, whose budgets count from the ring register's arrival. ``flow/eco.tcl``
-repairs these mode by mode in two stages. The mode repair stage works on the tree
-repair's database with placement estimates (``ECO_PARASITICS = placement``), and global
-routing starts from its database (``4_2_modes.odb``). The timing ECO stage does the same
-on the routed block with extracted parasitics (``ECO_PARASITICS = extracted``), restores
-the routing, and the final stage reads its database (``5_2_eco.odb``). The table below
-lists the sessions of the ECO; the mode repair stage has no extraction sessions, and
-its routing session only writes the database.
+repairs these mode by mode in three stages, each on the parasitics of its input. The
+mode repair stage works on the tree repair's database with placement estimates
+(``ECO_PARASITICS = placement``), and global routing starts from its database
+(``4_2_modes.odb``). The global route repair works on the global router's parasitics
+(``global``), with margins that cover the difference between that estimate and the
+extraction (section 8.9), and detailed routing starts from its database
+(``5_1_repair.odb``). The timing ECO does the same on the routed block with extracted
+parasitics (``extracted``), restores the routing, and the final stage reads its database
+(``5_2_eco.odb``). Hold is repaired at FF and TT, since sign-off judges both, and setup
+at SS. The table below lists the sessions of the ECO. The stages before routing have no
+extraction sessions and no routing session.
 
 The OpenROAD in use can hold several modes in one session, but not with these
 constraints. A mode read by ``read_sdc -mode`` gets none of the corners made by
@@ -616,15 +620,17 @@ The stage therefore runs one OpenROAD session for each step, in the order listed
 Order  Session               Work
 ====== ===================== ==============================================================
 1      extraction            SPEF of the routed input
-2      figures, each mode    slack of the routed input, one session a mode
-3      repair shift          hold at both corners
+2      figures, each mode    slack of the routed input, three sessions side by side;
+                             where every mode meets its margins the input is kept and
+                             the stage ends here
+3      repair shift          hold at FF and TT
 4      extraction            SPEF after the shift repair
-5      repair capture        hold at both corners
+5      repair capture        hold at FF and TT
 6      extraction            SPEF after the capture repair
-7      repair func           hold at both corners, then setup at SS
+7      repair func           hold at FF and TT, then setup at SS
 8      routing               incremental global route, detailed route, fill
 9      extraction            SPEF of the restored routing
-10     figures, each mode    slack of the restored routing, one session a mode
+10     figures, each mode    slack of the restored routing, three sessions side by side
 ====== ===================== ==============================================================
 
 The parasitics are extracted as in the final stage. Extraction drops the detailed
@@ -641,9 +647,17 @@ and capacitance violations (OpenROAD's fanout count crashes in this version).
 
 A repair session removes the filler cells and repairs slew, capacitance and fanout
 (``repair_design``) first, since nothing else repairs them after the tree stage and
-routed wires are longer than their placement estimates. It then repairs hold at a margin of ``HOLD_MARGIN``
-with a setup margin of ``SETUP_MARGIN``, so that no hold buffer makes setup fail in that
-mode, and in func repairs setup with the bounds of the tree repair stage. Hold repair
+routed wires are longer than their placement estimates. Before routing it keeps 10 % of
+each limit free, since the 23 slew violations of run 012 sat on nets that met the limit
+on placement estimates. On the routed block it first swaps threshold voltages, which
+keeps every wire because the kit's R, L and SL cells of one size share their outline
+and pins (a swap is taken only where both masters' pins match). Every cell on a path
+that misses setup at SS goes one step faster, for up to four rounds, and a cell on a
+path that misses hold goes one step slower where the setup slack through it keeps its
+margin. It then repairs hold at the stage's hold margin with its setup margin, so that
+no hold buffer makes setup fail in that mode, and in func repairs setup with the bounds
+of the tree repair stage. In capture, the hold paths from the ``scan_in`` ports into the
+chain heads get a margin of their own in the stages before routing (section 8.9). Hold repair
 can stop with endpoints left (RSZ-0064), so it runs twice. The setup repair removes no
 buffers, because the test modes' hold buffers look redundant in func. Every cell that
 was neither inserted nor resized is then locked, the placement is legalized and checked,
@@ -655,7 +669,10 @@ are bare by then. A session sees one mode only, so a hold buffer for shift can c
 setup in func. Func is repaired last for that reason, and the last figures show any mode
 that got worse.
 
-The incremental global router keeps its state within one session and takes up only nets
+On the global route, each repair session starts the incremental global router before
+it reads the parasitics and ends it after legalization, so the changed nets get new
+guides in the database that the next session reads. On the routed block, the
+incremental global router keeps its state within one session and takes up only nets
 whose pins change while it runs. The routing session therefore starts it with one pin
 of every net without wires held off and connects that pin again before the router ends,
 which routes those nets. Where no net lacks wires, both routers are skipped. Detailed routing follows on the signal and clock layers
@@ -665,16 +682,56 @@ count.
 
 The stages' settings are listed below.
 
-=================== ============================ ==========================================
-Setting             Value                        Use
-=================== ============================ ==========================================
-``ECO_MODES``       shift, capture, func         modes in their order of repair
-``ECO_PARASITICS``  placement, extracted          set by each stage: estimates or OpenRCX
-``HOLD_MARGIN``     5 ps                         hold margin of every mode
-``SETUP_MARGIN``    0 ps                         setup slack that hold buffers must leave
-=================== ============================ ==========================================
+====================== ============ ============ ========== ===============================
+Setting                Mode repair  Global route Routed     Use
+====================== ============ ============ ========== ===============================
+``ECO_PARASITICS``     placement    global       extracted  estimates, global route, OpenRCX
+``*_SETUP_MARGIN``     0 ps         0 ps         0 ps       setup slack that hold buffers
+                                                            and setup repair must leave
+``*_HOLD_MARGIN``      5 ps         12 ps        2 ps       hold margin of every mode
+``*_PORT_MARGIN``      30 ps        30 ps        0 ps       extra hold margin, capture,
+                                                            ``scan_in`` to the chain heads
+``*_SLEW_MARGIN``      10 %         10 %         0 %        slew and capacitance limits
+                                                            kept free
+====================== ============ ============ ========== ===============================
+
+The modes are repaired in the order shift, capture, func (``ECO_MODES``).
 
 The stages' figures are OpenROAD's. The sign-off command judges the final block.
+
+8.9 Margins of the global route repair
+--------------------------------------
+
+The margins of the global route repair come from run 012, whose global route database
+and final database hold the same netlist apart from filler cells. Each mode was timed on
+both, with the global router's parasitics and with the extracted SPEF, at SS, FF and TT.
+The table below gives the extracted slack minus the estimated slack, in ps, over the 300
+worst endpoints under either source, so a negative figure is a loss once routed.
+
+======== ============ ===== ====== ====== ====== ====== =============================
+Mode     Check        Ends  Mean   Median 5 %    Worst  WNS, estimate / extracted
+======== ============ ===== ====== ====== ====== ====== =============================
+func     setup, SS    347   +37.4  +32.6  +14.2  -0.2   -37.3 / -18.3
+func     hold, FF     422   -2.2   -1.8   -8.3   -15.5  -23.2 / -10.7
+func     hold, TT     383   -2.3   -2.0   -8.8   -19.8  -8.1 / -1.9
+shift    hold, FF     423   -2.1   -1.8   -8.3   -15.5  -23.2 / -10.7
+capture  hold, FF     424   -2.5   -1.8   -9.1   -27.6  -23.2 / -17.5
+capture  hold, TT     386   -2.7   -2.0   -9.1   -39.5  -8.0 / -1.8
+======== ============ ===== ====== ====== ====== ====== =============================
+
+The estimate is pessimistic for setup by 32 to 40 ps in every slack band, and no
+near-critical endpoint loses more than 0.2 ps, so the setup margin is 0. For hold the
+estimate is slightly optimistic. Register-to-register endpoints within 10 ps of failing
+lose at most 9.6 ps at FF and 9.1 ps at TT, whatever their type (scan inputs, data
+inputs, SRAM inputs), so the hold margin is 12 ps. In a model that lifts every endpoint
+below the margin to it and keeps each endpoint's measured loss, 10 ps is the least margin
+that leaves no register path failing, and 12 ps touches 1,745 endpoints at FF and 17 at
+TT. The exceptions are the capture paths from the ``scan_in`` ports into the chain heads
+and one ``ring_in_data`` path, which lose 12 to 28 ps at FF and 20 to 40 ps at TT,
+because the estimate puts the trees 17 to 26 ps later than the extraction does and the
+ports' budgets count from the tree's arrival. A 30 ps margin for all would touch about
+35,000 endpoints, so these paths get 30 ps more in capture only, as an inter-clock hold
+uncertainty from ``scan_clk`` to the functional clocks within the repair session.
 
 9 Constraints
 =============
