@@ -680,6 +680,16 @@ of section 2, then the antenna check, filler cells (``FILL_CELLS``), global conn
 and the placement check. The session prints the detailed router's final violation
 count.
 
+A detailed route on the routed block cannot be limited to the changed nets in the
+OpenROAD in use. Without ``-no_pin_access`` the router computes pin access for every
+instance (11.4 minutes in run 012), and with it the new cells have no stored access
+points and the router stops on an assertion. Once nets are routed, its first three
+iterations rip up incrementally, but every tile of the die is still built and checked,
+and a violation left after iteration 16 starts a full rip-up. Run 012's ECO re-route of
+694 nets took 33 minutes for its first iteration at 12 threads and over 20 GB. The ECO
+therefore swaps threshold voltages first and the global route repair leaves it little
+to do, so that routing is restored only where a buffer cannot be avoided.
+
 The stages' settings are listed below.
 
 ====================== ============ ============ ========== ===============================
