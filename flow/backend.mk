@@ -49,7 +49,7 @@ GLOBAL_SETUP_MARGIN   := 0
 GLOBAL_HOLD_MARGIN    := 12
 GLOBAL_PORT_MARGIN    := 30
 ROUTED_SETUP_MARGIN   := 0
-ROUTED_HOLD_MARGIN    := 2
+ROUTED_HOLD_MARGIN    := 0
 ROUTED_PORT_MARGIN    := 0
 
 # ---- clock figures ----------------------------------------------------------

@@ -698,7 +698,7 @@ Setting                Mode repair  Global route Routed     Use
 ``ECO_PARASITICS``     placement    global       extracted  estimates, global route, OpenRCX
 ``*_SETUP_MARGIN``     0 ps         0 ps         0 ps       setup slack that hold buffers
                                                             and setup repair must leave
-``*_HOLD_MARGIN``      5 ps         12 ps        2 ps       hold margin of every mode
+``*_HOLD_MARGIN``      5 ps         12 ps        0 ps       hold margin of every mode
 ``*_PORT_MARGIN``      30 ps        30 ps        0 ps       extra hold margin, capture,
                                                             ``scan_in`` to the chain heads
 ``*_SLEW_MARGIN``      10 %         10 %         0 %        slew and capacitance limits
