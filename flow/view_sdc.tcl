@@ -31,3 +31,19 @@ report_worst_slack -max
 report_worst_slack -min
 
 write_sdc -no_timestamp $::env(OUT_SDC)
+
+# -----------------------------------------------------------------------------
+# Block figures for the read-back
+# -----------------------------------------------------------------------------
+# Setup at SS and hold at FF, the worst endpoint of every path group
+set report $::env(OUT_REPORT)
+set channel [open $report w]
+puts $channel "MODE [file rootname [file tail $::env(MODE_SDC)]]"
+close $channel
+foreach {check corner delay} {setup ss max hold ff min} {
+  set channel [open $report a]
+  puts $channel "REPORT $check $corner"
+  close $channel
+  report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 3 >> $report
+}
+check_setup -unconstrained_endpoints >> $report

@@ -6,12 +6,16 @@
 # Views
 # =============================================================================
 VIEWS        := $(BUILD)/views
+VIEW_REPORTS := $(BUILD)/views_report
 FINAL        := $(BUILD)/6_final.odb
-SPEF         := $(VIEWS)/$(TOP).spef
-VIEW_CORNERS := ss ff
-VIEW_FILES   := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+VIEW_CORNERS := ss tt ff
+SPEF         := $(VIEWS)/$(TOP)_ss.spef
+VIEW_FILES   := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).lib) \
                 $(foreach mode,$(MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+LIBS_TT := $(call kit_libs,RVT LVT SLVT,TT)
+export LIBS_TT
 
 .PHONY: views signoff
 
@@ -28,19 +32,28 @@ $(VIEWS)/$(TOP).lef: $(FINAL) flow/view_lef.tcl FORCE
 	@$(STAGE) view_lef $@ --in $(STAGE_INPUTS) \
 	  -- env IN_DB=$< OUT_LEF=$@ $(OPENROAD) -exit flow/view_lef.tcl
 
-# ---- parasitics -------------------------------------------------------------
+# ---- parasitics, one file a corner --------------------------------------------
+# The kit's extraction rules hold a single RC model, so the TT and FF files are
+# the SS extraction under their own names.
 $(SPEF): $(FINAL) flow/view_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules FORCE
 	@$(STAGE) view_spef $@ --in $(STAGE_INPUTS) \
 	  -- env IN_DB=$< OUT_SPEF=$@ $(OPENROAD) -exit flow/view_spef.tcl
 
+$(VIEWS)/$(TOP)_tt.spef $(VIEWS)/$(TOP)_ff.spef: $(SPEF)
+	ln -f $< $@
+
 # ---- constraints, one file a mode -------------------------------------------
+# Each session also writes the block's own worst slack by path group, setup at
+# SS and hold at FF, which the read-back compares against.
 $(VIEWS)/$(TOP)_%.sdc: $(FINAL) $(SPEF) flow/view_sdc.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_FF) FORCE
+	@mkdir -p $(VIEW_REPORTS)
 	@$(STAGE) view_sdc_$* $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) \
 	  -- env IN_DB=$< IN_SPEF=$(SPEF) MODE_SDC=constraints/fde_$*.sdc OUT_SDC=$@ \
-	  $(OPENROAD) -exit flow/view_sdc.tcl
+	  OUT_REPORT=$(VIEW_REPORTS)/$*.timing $(OPENROAD) -exit flow/view_sdc.tcl
 
 # ---- timing models, functional mode, one session a corner --------------------
-$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(SPEF) $(VIEWS)/$(TOP)_func.sdc flow/view_lib.tcl flow/liberty.tcl $(LIBS_SS) $(LIBS_FF) FORCE
+$(VIEWS)/$(TOP)_%.lib: $(FINAL) $(SPEF) $(VIEWS)/$(TOP)_func.sdc flow/view_lib.tcl flow/liberty.tcl \
+                       $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) FORCE
 	@$(STAGE) view_lib_$* $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) \
 	  -- env IN_DB=$< IN_SPEF=$(SPEF) IN_SDC=$(VIEWS)/$(TOP)_func.sdc VIEW_CORNER=$* OUT_LIB=$@ \
 	  $(OPENROAD) -exit flow/view_lib.tcl
