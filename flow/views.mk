@@ -1,5 +1,5 @@
 # =============================================================================
-# views.mk : hand-off views and the sign-off run
+# views.mk : hand-off views, their read-back and the sign-off run
 # =============================================================================
 
 # =============================================================================
@@ -59,6 +59,50 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL) $(SPEF) $(VIEWS)/$(TOP)_func.sdc flow/view_lib.t
 	  $(OPENROAD) -exit flow/view_lib.tcl
 
 # =============================================================================
+# Read-back
+# =============================================================================
+# Every view is read back with the tool that an integrator would use and
+# compared with the block's own figures. OpenSTA reads the constraints and the
+# timing models, OpenROAD reads the LEF beside the final database.
+READBACK       := $(BUILD)/views_check
+READBACK_CASES := tests/cases/views
+CHECK_VIEWS     = $(PYTHON) scripts/check_views.py --views $(VIEWS) --reports $(VIEW_REPORTS) --out $(READBACK)
+
+.PHONY: views-check views-check-bad $(addprefix views-check-sdc-,$(MODES)) \
+        $(addprefix views-check-lib-,$(VIEW_CORNERS)) views-check-lef \
+        views-bad-sdc views-bad-lib views-bad-lef
+
+views-check: $(addprefix views-check-sdc-,$(MODES)) $(addprefix views-check-lib-,$(VIEW_CORNERS)) views-check-lef
+	@$(CHECK_VIEWS) summary
+
+$(addprefix views-check-sdc-,$(MODES)): views-check-sdc-%: $(LIBS_SS) $(LIBS_FF)
+	@$(CHECK_VIEWS) sdc --mode $*
+
+$(addprefix views-check-lib-,$(VIEW_CORNERS)): views-check-lib-%: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+	@$(CHECK_VIEWS) lib --corner $*
+
+views-check-lef:
+	@$(CHECK_VIEWS) lef --db $(FINAL)
+
+# Each check must reject a view with one fault, for the reason that the fault
+# was built with.
+views-check-bad: views-bad-sdc views-bad-lib views-bad-lef
+
+views-bad-sdc: $(LIBS_SS) $(LIBS_FF)
+	$(PYTHON) scripts/expect_failure.py "FAIL sdc shift ss: unmatched object" -- \
+	  $(CHECK_VIEWS) sdc --mode shift --case $(READBACK_CASES)/sdc_renamed.toml
+	$(PYTHON) scripts/expect_failure.py "FAIL sdc shift: line 4 refers to a file: source" -- \
+	  $(CHECK_VIEWS) sdc --mode shift --case $(READBACK_CASES)/sdc_sourced.toml
+
+views-bad-lib: $(LIBS_FF)
+	$(PYTHON) scripts/expect_failure.py "FAIL lib ff adc_valid setup" -- \
+	  $(CHECK_VIEWS) lib --corner ff --case $(READBACK_CASES)/lib_setup.toml
+
+views-bad-lef:
+	$(PYTHON) scripts/expect_failure.py "FAIL lef pin adc_valid" -- \
+	  $(CHECK_VIEWS) lef --db $(FINAL) --case $(READBACK_CASES)/lef_pin_moved.toml
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The build to GDS, then the views, the sign-off command and the project's own
@@ -72,6 +116,7 @@ ifeq ($(BUILD),build/fde)
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) -k views || status=1; \
+	$(MAKE) -k views-check views-check-bad || status=1; \
 	signoff run signoff/fde.toml --record -j $(NUM_THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CLOCKED=$(FINAL) CHECKED=$(FINAL) || status=1; \
 	$(MAKE) -C tests/scan scan-sim DB=$(abspath $(FINAL)) BUILD=$(abspath $(BUILD))/scan || status=1; \
