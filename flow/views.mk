@@ -103,6 +103,26 @@ views-bad-lef:
 	  $(CHECK_VIEWS) lef --db $(FINAL) --case $(READBACK_CASES)/lef_pin_moved.toml
 
 # =============================================================================
+# Datasheet
+# =============================================================================
+# The generated tables of doc/integration.rst are written again from the final
+# database, the read-back, the clock figures and a sign-off run's output, which
+# must have judged the same database. DATASHEET_RUN names the run.
+SIGNOFF_OUT  ?= build/signoff/$(TOP)
+VIEW_FIGURES := $(BUILD)/views_figures
+
+.PHONY: datasheet
+
+datasheet:
+	@test -n "$(DATASHEET_RUN)" || { echo "datasheet: name the run, as in DATASHEET_RUN=012"; exit 1; }
+	@mkdir -p $(VIEW_FIGURES)
+	IN_DB=$(FINAL) OUT_JSON=$(VIEW_FIGURES)/database.json $(OPENROAD) -python -exit scripts/view_figures.py \
+	  > $(VIEW_FIGURES)/database.log 2>&1 || { tail $(VIEW_FIGURES)/database.log; exit 1; }
+	$(PYTHON) scripts/datasheet.py --run $(DATASHEET_RUN) --doc doc/integration.rst --db $(FINAL) \
+	  --figures $(VIEW_FIGURES)/database.json --readback $(READBACK) --views $(VIEWS) \
+	  --clock-figures $(FIGURES_DIR) --signoff $(SIGNOFF_OUT) --config signoff/$(TOP).toml
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 # The build to GDS, then the views, the sign-off command and the project's own
