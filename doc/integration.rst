@@ -24,7 +24,30 @@ re-route had not ended. Setup, hold and slew are open on that database, and one
 routing marker stands. Each generated table names the run that made it, and
 ``make datasheet`` writes them again from a later database (section 10.3).
 
-.. begin generated status
+.. begin generated status, written by make datasheet
+
+The sign-off run of run 012 judged the database that these views were written from and
+gave SIGNOFF FAIL. The items that did not pass are listed below.
+
+========== ====== ======================= =============================================================================
+Check      Result Item                    Figure
+========== ====== ======================= =============================================================================
+routing    fail   rules/Corner_Spacing/M3 1: scan_en_buffer_1_55_net and u_acq.corr_dly.rd_data[31] at 19.899 25.857 um
+power      fail   pending/*               every item within its limit (stale pending row)
+ir         fail   pending/*               every item within its limit (stale pending row)
+slack      open   setup/func/SS           -18.3 ps
+slack      open   hold/func/TT            -1.9 ps
+slack      open   hold/func/FF            -10.7 ps
+slack      open   hold/shift/TT           -1.8 ps
+slack      open   hold/shift/FF           -10.7 ps
+slack      open   setup/capture/SS        -18.3 ps
+slack      open   hold/capture/TT         -1.8 ps
+slack      open   hold/capture/FF         -17.3 ps
+electrical open   slew/func/SS            23 pins over
+electrical open   slew/shift/SS           23 pins over
+electrical open   slew/capture/SS         23 pins over
+========== ====== ======================= =============================================================================
+
 .. end generated
 
 1.1 Views
@@ -65,13 +88,74 @@ output) and in a group of 40 um at the middle of the north edge (clocks, resets 
 test). The south edge carries no pin. The abstract obstructs M1 to M9 over the whole
 die, so the top routes nothing across the block and connects only at its pins.
 
-.. begin generated outline
+.. begin generated outline, written by make datasheet
+
+The outline of run 012 is given below.
+
+=========== ======================================
+Item        Value
+=========== ======================================
+Die         473.094 x 97.740 um, origin at (0, 0)
+Core        (2.160, 2.160) to (470.934, 95.580) um
+Orientation R0, as drawn in the LEF
+=========== ======================================
+
+The SRAMs of run 012 stand on the south edge as listed below (lower left corner).
+
+================== ================= ======= ============= ====== ========
+Instance           Macro             x (um)  Size (um)     Orient Clock
+================== ================= ======= ============= ====== ========
+u_acq.corr_dly     fakeregfile_32x46 37.152  6.08 x 16.80  MY     adc_clk
+u_blkbuf.blk_buf0  fakeram7_256x32   105.840 8.36 x 42.00  R0     core_clk
+u_blkbuf.blk_buf1  fakeram7_256x32   116.370 8.36 x 42.00  MY     core_clk
+u_chanest.resp_acc fakeregfile_64x64 131.814 8.36 x 28.00  MY     core_clk
+u_fwd.fwd_dly0     fakeram_256x64    192.780 16.72 x 42.00 R0     core_clk
+u_fwd.fwd_dly1     fakeram_256x64    211.626 16.72 x 42.00 MY     core_clk
+u_binmul.coef      fakeram_256x64    298.566 16.72 x 42.00 R0     core_clk
+u_inv.inv_dly0     fakeram_256x64    378.918 16.72 x 42.00 R0     core_clk
+u_inv.inv_dly1     fakeram_256x64    397.764 16.72 x 42.00 MY     core_clk
+================== ================= ======= ============= ====== ========
+
 .. end generated
 
 3. Pins
 =======
 
-.. begin generated pins
+.. begin generated pins, written by make datasheet
+
+The signal pins of run 012 are listed below by edge, south to north on the west and east
+edges and west to east on the north edge. Each position is the centre of the pin along
+its edge, and a bus runs from bit 0. The M4 and M5 pins are 0.024 um wide and reach
+0.084 um into the die.
+
+===== ================== ====== ===== ==== ==============================
+Edge  Port               Dir    Layer Axis Position (um)
+===== ================== ====== ===== ==== ==============================
+west  ring_in_data[7:0]  input  M4    y    14.124 to 17.148, step 0.432
+west  ring_in_valid      input  M4    y    17.580
+west  ring_clk           input  M4    y    18.012
+west  ring_rst_n         input  M4    y    18.444
+west  adc_detect         output M4    y    18.876
+west  adc_rst_n          input  M4    y    19.308
+west  adc_clk            input  M4    y    19.740
+west  adc_valid          input  M4    y    20.172
+west  adc_data[47:0]     input  M4    y    20.604 to 40.908, step 0.432
+north scan_in[15:0]      input  M5    x    223.212 to 229.692, step 0.432
+north test_mode          input  M5    x    230.124
+north scan_en            input  M5    x    230.556
+north test_capture_core  input  M5    x    230.988
+north test_capture_adc   input  M5    x    231.420
+north core_rst_n         input  M5    x    231.852
+north core_clk           input  M5    x    232.284
+north scan_clk           input  M5    x    232.716
+north scan_out[15:0]     output M5    x    233.148 to 239.628, step 0.432
+east  eq_data[39:0]      output M4    y    46.092 to 62.940, step 0.432
+east  eq_valid           output M4    y    63.372
+east  eq_block_start     output M4    y    63.804
+east  ring_out_valid     output M4    y    64.236
+east  ring_out_data[7:0] output M4    y    64.668 to 67.692, step 0.432
+===== ================== ====== ===== ==== ==============================
+
 .. end generated
 
 4. Power
@@ -86,7 +170,43 @@ rails. The layers of the grid are given in the Implementation flow, section 5.1.
 abstract obstructs M9 as well, so the chip connects to these pins from above, at its
 bumps.
 
-.. begin generated supply
+.. begin generated supply, written by make datasheet
+
+The supply pins of run 012 are the full-height M9 straps listed below (x of the left
+edge of each strap).
+
+==== ===== ====== ========== ========== ==============
+Rail Layer Straps Width (um) Pitch (um) x (um)
+==== ===== ====== ========== ========== ==============
+VDD  M9    43     1.60       10.80      8.56 to 462.16
+VSS  M9    44     1.60       10.80      5.36 to 469.76
+==== ===== ====== ========== ========== ==============
+
+The static IR analysis feeds each rail at the points listed below, three M8 crossings
+under each assumed bump, in two rows of bumps.
+
+==== ===== =========================== ===================
+Rail Bumps Bump x (um)                 Feed points y (um)
+==== ===== =========================== ===================
+VDD  11    9.36 to 441.36, step 43.20  20.32, 26.80, 33.28
+VDD  11    30.96 to 462.96, step 43.20 65.68, 72.16, 78.64
+VSS  11    27.76 to 459.76, step 43.20 17.12, 23.60, 30.08
+VSS  11    6.16 to 438.16, step 43.20  68.96, 75.44, 81.92
+==== ===== =========================== ===================
+
+Sign-off's static analysis of run 012 gave the drops below at SS (0.63 V), with 110.0 mW
+on the workload, of which the SRAMs drew 48.3 mW.
+
+==== =============== ======== ========= ============== =======================================
+Rail Worst drop (mV) Drop (%) Limit (%) Limit used (%) Worst point (um)
+==== =============== ======== ========= ============== =======================================
+VDD  16.8            2.66     3         89             u_acq.corr_dly.u_macro (40.192, 10.704)
+VSS  14.3            2.27     3         76             u_acq.corr_dly.u_macro (40.192, 9.936)
+==== =============== ======== ========= ============== =======================================
+
+The block leaves 0.34 % (2.1 mV) on VDD and 0.73 % (4.6 mV) on VSS of the limit to the
+levels above it (run 012).
+
 .. end generated
 
 4.2 Share of the drop limit
@@ -120,7 +240,41 @@ delay through each controller, so that the neighbours that share ``core_clk`` an
 ``adc_clk`` can match it. A neighbour balances its own tree against the latency from
 the block's clock pin given in the second table.
 
-.. begin generated clocks
+.. begin generated clocks, written by make datasheet
+
+The skew and insertion delay of run 012 are listed below, one row for each clock root
+and corner. Insertion counts from the clock pin of the gate that passes the mode's clock
+in the controller to the latest register, and the skew is the same in every mode. The
+ring clock select is not judged.
+
+======== =========== ====== ========= ========= ====================================
+Clock    Root        Corner Registers Skew (ps) Insertion (ps), func, shift, capture
+======== =========== ====== ========= ========= ====================================
+core_clk u_core_ctrl SS     22488     53.6      362.5, 366.3, 362.4
+core_clk u_core_ctrl FF     22488     52.3      259.4, 262.0, 259.3
+adc_clk  u_adc_ctrl  SS     6184      29.1      265.4, 269.9, 265.3
+adc_clk  u_adc_ctrl  FF     6184      20.1      174.4, 177.5, 174.3
+ring_clk u_ring_mux  SS     267       32.2      \-, \-, \-
+ring_clk u_ring_mux  FF     267       24.8      \-, \-, \-
+======== =========== ====== ========= ========= ====================================
+
+The functional timing models of run 012 give the latency from each clock pin to its
+earliest and latest register below (rising edge, extracted parasitics, no derate).
+
+========= ====== ============= ===========
+Clock pin Corner Earliest (ps) Latest (ps)
+========= ====== ============= ===========
+adc_clk   SS     244.7         285.1
+core_clk  SS     306.4         380.2
+ring_clk  SS     113.0         158.1
+adc_clk   TT     192.8         225.3
+core_clk  TT     243.9         301.4
+ring_clk  TT     91.5          130.9
+adc_clk   FF     165.8         194.5
+core_clk  FF     210.7         266.6
+ring_clk  FF     80.7          117.6
+========= ====== ============= ===========
+
 .. end generated
 
 The skew and insertion figures are those of ``make clock-figures``, which estimates
@@ -141,7 +295,33 @@ register sees the budget shifted by the difference of the two trees. An input ma
 change as late as its budget after that arrival, and an output is valid its budget
 before the next one.
 
-.. begin generated budgets
+.. begin generated budgets, written by make datasheet
+
+The port budgets below are those of the written constraints of run 012. Each counts from
+the clock's arrival at one register near the middle of the port registers' arrivals (the
+reference pin of the SDC), given at SS and FF as the mean of its early and late arrival.
+The arrival counts from the ideal edge ahead of the BUFx4 driving cell that the
+constraints put on every input, the clock pins included.
+
+================================================================ ======= === ======== ======== ======== =============== ===============
+Ports                                                            Mode    Dir Clock    Max (ps) Min (ps) Arrival SS (ps) Arrival FF (ps)
+================================================================ ======= === ======== ======== ======== =============== ===============
+adc_data, adc_valid                                              func    in  adc_clk  500      0        291.2           189.1
+adc_detect                                                       func    out adc_clk  450      0        291.2           189.1
+eq_block_start, eq_data, eq_valid                                func    out core_clk 360      0        369.4           244.6
+ring_in_data, ring_in_valid                                      func    in  ring_clk 2000     0        172.4           115.2
+ring_out_data, ring_out_valid                                    func    out ring_clk 2000     0        172.4           115.2
+adc_data, adc_valid                                              capture in  adc_clk  500      0        291.2           189.1
+adc_detect                                                       capture out adc_clk  450      0        291.2           189.1
+eq_block_start, eq_data, eq_valid                                capture out core_clk 360      0        369.4           244.6
+ring_in_data, ring_in_valid                                      capture in  scan_clk 2000     0        223.1           149.3
+ring_out_data, ring_out_valid                                    capture out scan_clk 2000     0        223.1           149.3
+scan_en, scan_in, test_capture_adc, test_capture_core, test_mode capture in  scan_clk 5000     0        223.1           149.3
+scan_out                                                         capture out scan_clk 5000     0        223.1           149.3
+every input                                                      shift   in  scan_clk 5000     0        365.1           242.5
+every output                                                     shift   out scan_clk 5000     0        365.1           242.5
+================================================================ ======= === ======== ======== ======== =============== ===============
+
 .. end generated
 
 6.2 Timing at the pins
@@ -153,7 +333,54 @@ data may arrive after the edge. The block's figures include the constraints' 5 %
 derates (10 % on the SRAMs). The timing models carry no derate and give the model's
 figures, so the chip's analysis must add its own on-chip variation to them.
 
-.. begin generated porttiming
+.. begin generated porttiming, written by make datasheet
+
+The inputs of run 012 need the setup and hold times below, each the worst bit of its
+port.
+
+============= ======== ====== ================= ================= ================ ================
+Port          Clock    Corner Setup, block (ps) Setup, model (ps) Hold, block (ps) Hold, model (ps)
+============= ======== ====== ================= ================= ================ ================
+adc_data      adc_clk  SS     -76.1             -95.6             172.0            153.3
+adc_valid     adc_clk  SS     -95.3             -113.1            180.8            162.1
+ring_in_data  ring_clk SS     3.2               -7.4              105.7            95.3
+ring_in_valid ring_clk SS     -1.7              -12.2             88.1             77.4
+adc_data      adc_clk  TT     -80.8             -95.1             153.7            139.0
+adc_valid     adc_clk  TT     -90.7             -104.2            156.5            142.4
+ring_in_data  ring_clk TT     -14.5             -22.9             91.3             83.0
+ring_in_valid ring_clk TT     -16.9             -25.2             73.9             65.3
+adc_data      adc_clk  FF     -85.0             -96.8             142.7            130.6
+adc_valid     adc_clk  FF     -90.7             -102.0            142.4            130.7
+ring_in_data  ring_clk FF     -23.3             -30.5             89.0             81.7
+ring_in_valid ring_clk FF     -24.8             -32.1             70.5             63.0
+============= ======== ====== ================= ================= ================ ================
+
+The outputs of run 012 change within the clock-to-output delays below at 5 fF, the
+latest and the earliest bit of each port.
+
+============== ======== ====== ================== ================== ==================== ====================
+Port           Clock    Corner Latest, block (ps) Latest, model (ps) Earliest, block (ps) Earliest, model (ps)
+============== ======== ====== ================== ================== ==================== ====================
+adc_detect     adc_clk  SS     449.7              428.0              380.3                419.7
+eq_block_start core_clk SS     489.8              466.2              422.3                463.7
+eq_data        core_clk SS     565.0              537.9              459.5                505.7
+eq_valid       core_clk SS     524.6              499.3              447.9                493.0
+ring_out_data  ring_clk SS     546.3              520.0              456.6                500.1
+ring_out_valid ring_clk SS     512.5              487.8              437.4                483.5
+adc_detect     adc_clk  TT     334.0              317.8              286.5                315.5
+eq_block_start core_clk TT     379.5              361.2              329.6                361.1
+eq_data        core_clk TT     425.7              405.2              350.8                385.4
+eq_valid       core_clk TT     398.9              379.6              343.8                377.6
+ring_out_data  ring_clk TT     417.0              396.9              341.2                374.2
+ring_out_valid ring_clk TT     385.5              366.9              328.7                362.7
+adc_detect     adc_clk  FF     271.9              258.7              235.0                258.6
+eq_block_start core_clk FF     322.6              307.0              279.8                306.2
+eq_data        core_clk FF     358.6              341.3              293.0                321.7
+eq_valid       core_clk FF     333.3              317.1              288.7                316.7
+ring_out_data  ring_clk FF     343.3              326.7              276.5                303.1
+ring_out_valid ring_clk FF     314.9              299.7              266.1                293.4
+============== ======== ====== ================== ================== ==================== ====================
+
 .. end generated
 
 The model's output arcs carry the late clock-to-output delay only. A hold check at
@@ -223,7 +450,41 @@ stage of each synchronizer is a scan flop with an inverting output, so a chain o
 length returns its pattern inverted. A lockup latch stands wherever a chain passes
 from one clock tree to the next, clocked by the tree of the flop before it.
 
-.. begin generated chains
+.. begin generated chains, written by make datasheet
+
+The chains of run 012 are listed below (28,903 scan flops, lengths 1,806 to 1,807). A
+chain marked inverted returns the complement of what was shifted in.
+
+===== =========== ============ ===== ========================= ======= ========
+Chain Input       Output       Flops Clocks, in order          Lockups Inverted
+===== =========== ============ ===== ========================= ======= ========
+0     scan_in[0]  scan_out[0]  1806  adc_clk                   0       no
+1     scan_in[1]  scan_out[1]  1806  adc_clk                   0       no
+2     scan_in[2]  scan_out[2]  1807  adc_clk                   0       yes
+3     scan_in[3]  scan_out[3]  1806  adc_clk ring_clk core_clk 2       no
+4     scan_in[4]  scan_out[4]  1807  core_clk                  0       yes
+5     scan_in[5]  scan_out[5]  1806  core_clk                  0       no
+6     scan_in[6]  scan_out[6]  1807  core_clk                  0       yes
+7     scan_in[7]  scan_out[7]  1806  core_clk                  0       no
+8     scan_in[8]  scan_out[8]  1806  core_clk                  0       no
+9     scan_in[9]  scan_out[9]  1807  core_clk                  0       yes
+10    scan_in[10] scan_out[10] 1806  core_clk                  0       no
+11    scan_in[11] scan_out[11] 1807  core_clk                  0       yes
+12    scan_in[12] scan_out[12] 1806  core_clk                  0       no
+13    scan_in[13] scan_out[13] 1807  core_clk                  0       yes
+14    scan_in[14] scan_out[14] 1806  core_clk                  0       no
+15    scan_in[15] scan_out[15] 1807  core_clk                  0       yes
+===== =========== ============ ===== ========================= ======= ========
+
+The lockup latches of run 012 are listed below.
+
+=============== ===== ========== ==================================== =======================================================================
+Latch           Chain Clocked by After                                Before, clocked by
+=============== ===== ========== ==================================== =======================================================================
+scan_lockup_3_0 3     adc_clk    u_fifo.u_req_sync.sync_out_reg       u_ring.byte_data[1]_reg (ring_clk)
+scan_lockup_3_1 3     ring_clk   u_ring.u_core_cross.xfer_data[9]_reg u_chanest.u_corr_q.g_stage[6].u_stage.g_even.line[9][26]_reg (core_clk)
+=============== ===== ========== ==================================== =======================================================================
+
 .. end generated
 
 The shift simulation of the routed netlist of run 012 (``make scan-sim``) returned
@@ -272,7 +533,29 @@ uses the typical clock-to-output of 218 ps with a 10 % derate at every corner (f
 specification, section 6), and the power below uses the typical energies without
 scaling to the corner's supply.
 
-.. begin generated srams
+.. begin generated srams, written by make datasheet
+
+The SRAM figures are listed below. Sign-off's power of run 012 is each instance's on the
+workload at SS. The energies and leakage are those of the macro's Liberty view, whose
+clock energy has no read or write condition, so a read and a write cost the same clock
+energy and a write adds the toggle energy of each data bit that changes. Clocked every
+cycle, a macro draws the power in the Full column. The IR column is the specification's
+figure for the IR analysis.
+
+======== ================= ======== ============= =========================== ==================== ============ ========= =======
+Instance Macro             Clock    Sign-off (mW) Clock energy per cycle (pJ) Data bit toggle (pJ) Leakage (uW) Full (mW) IR (mW)
+======== ================= ======== ============= =========================== ==================== ============ ========= =======
+corr_dly fakeregfile_32x46 adc_clk  4.88          5.38                        0.013                128.9        4.86      1
+blk_buf0 fakeram7_256x32   core_clk 3.16          2.69                        0.013                128.9        3.16      3
+blk_buf1 fakeram7_256x32   core_clk 3.16          2.69                        0.013                128.9        3.16      3
+resp_acc fakeregfile_64x64 core_clk 6.19          5.38                        0.013                128.9        6.18      1
+fwd_dly0 fakeram_256x64    core_clk 1.30          2.69                        0.013                128.9        3.16      3
+fwd_dly1 fakeram_256x64    core_clk 1.30          2.69                        0.013                128.9        3.16      3
+coef     fakeram_256x64    core_clk 3.16          2.69                        0.013                128.9        3.16      3
+inv_dly0 fakeram_256x64    core_clk 1.08          2.69                        0.013                128.9        3.16      3
+inv_dly1 fakeram_256x64    core_clk 1.08          2.69                        0.013                128.9        3.16      3
+======== ================= ======== ============= =========================== ==================== ============ ========= =======
+
 .. end generated
 
 Sign-off's figures follow from the workload's toggle rates on each macro's clock and
@@ -321,7 +604,45 @@ unconstrained and no ``ring_clk`` path group, with the same worst slacks.
 10.2 Results
 ------------
 
-.. begin generated readback
+.. begin generated readback, written by make datasheet
+
+Each mode's written constraints, read into a fresh OpenSTA with the netlist and SPEF of
+run 012, gave the worst slacks below against the flow's own session.
+
+======= ========= ========= ============== =========== =======================
+Mode    Check     Flow (ps) Read-back (ps) Path groups Unconstrained endpoints
+======= ========= ========= ============== =========== =======================
+func    setup, SS -18.308   -18.308        4           0
+func    hold, FF  -10.703   -10.703        3           0
+shift   setup, SS 377.082   377.082        4           0
+shift   hold, FF  -10.656   -10.656        3           0
+capture setup, SS -18.308   -18.308        4           0
+capture hold, FF  -17.483   -17.483        3           0
+======= ========= ========= ============== =========== =======================
+
+Each corner's timing model of run 012, read into OpenSTA in a wrapper, reproduced the
+block timed without derates within the figure of the third column at every port. Against
+the block's own derated analysis the model gains the slack in the other columns, the
+most at any port of each kind, which is the difference to allow for.
+
+====== ===== ==================== ================ =============== ================= ================
+Corner Ports Without derates (ps) Input setup (ps) Input hold (ps) Output setup (ps) Output hold (ps)
+====== ===== ==================== ================ =============== ================= ================
+SS     110   0.32                 19.5             18.7            27.2              46.2
+TT     110   0.32                 14.3             14.7            20.5              34.5
+FF     110   0.33                 11.9             12.1            17.3              28.7
+====== ===== ==================== ================ =============== ================= ================
+
+The abstract of run 012 read back as below.
+
+============ ========================================================================================
+Item         Result
+============ ========================================================================================
+Size         473.094 x 97.740 um, die 473.094 x 97.740 um
+Pins         155, every shape as in the database
+Obstructions M1 100 %, M2 100 %, M3 100 %, M4 100 %, M5 100 %, M6 100 %, M7 100 %, M8 100 %, M9 100 %
+============ ========================================================================================
+
 .. end generated
 
 10.3 Rebuilding

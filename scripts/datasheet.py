@@ -135,7 +135,8 @@ def supply(context):
     rows = []
     for name, rail in sorted(database["supplies"].items()):
         rows.append([name, " ".join(rail["layers"]), str(rail["straps"]), f"{rail['width_um']:.2f}",
-                     f"{rail['pitch_um']:.2f}", f"{rail['first_um']:.2f} to {rail['last_um']:.2f}"])
+                     f"{rail['pitch_um']:.2f}" if rail["pitch_um"] else "uneven",
+                     f"{rail['first_um']:.2f} to {rail['last_um']:.2f}"])
     lines = [f"The supply pins of run {context['run']} are the full-height M9 straps listed below (x of the "
              f"left edge of each strap).", ""]
     lines += table(["Rail", "Layer", "Straps", "Width (um)", "Pitch (um)", "x (um)"], rows)

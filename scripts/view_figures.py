@@ -109,11 +109,12 @@ for bterm in block.getBTerms():
             if box.yMin() == die.yMin() and box.yMax() == die.yMax():
                 straps.add((um(box.xMin()), um(box.xMax())))
     straps = sorted(straps)
+    pitches = {round(b[0] - a[0], 4) for a, b in zip(straps, straps[1:])}
     supplies[bterm.getName()] = {"use": bterm.getSigType(), "layers": sorted(layers), "straps": len(straps),
                                  "width_um": round(straps[0][1] - straps[0][0], 4) if straps else None,
                                  "first_um": straps[0][0] if straps else None,
                                  "last_um": straps[-1][0] if straps else None,
-                                 "pitch_um": round(straps[1][0] - straps[0][0], 4) if len(straps) > 1 else None}
+                                 "pitch_um": pitches.pop() if len(pitches) == 1 else None}
 figures["supplies"] = supplies
 
 # -----------------------------------------------------------------------------
