@@ -59,9 +59,9 @@ below. The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C
 =============== ===================================== =============================================
 View            Files                                 Content
 =============== ===================================== =============================================
-layout          ``fde.gds``                           final layout; the SRAMs are empty cells of
-                                                      the kit's abstracts, to be filled with the
-                                                      macro layouts at the chip level
+layout          ``fde.gds``                           final layout, with the SRAMs as empty cells
+                                                      of the kit's abstracts that the chip fills
+                                                      with the macro layouts
 abstract        ``fde.lef``                           outline, signal and supply pins, every
                                                       occupied layer obstructed
 netlist         ``fde.v``                             final netlist without tap and filler cells
@@ -212,8 +212,8 @@ levels above it (run 012).
 4.2 Share of the drop limit
 ---------------------------
 
-The drops of a hierarchy add, so the 3 % static IR limit is shared between the block
-and the chip's path to its bumps. The block's analysis feeds ideal supplies at the
+The drops of a hierarchy add, so the 3 % static IR limit covers the block and the
+chip's path to its bumps together. The block's analysis feeds ideal supplies at the
 assumed bumps, so the drop in the chip's bumps, package and grid above the M9 straps
 must fit within what the block leaves of the limit, or the limit must be split
 between the levels. The bumps assumed above are the block's requirement on the bump
