@@ -912,16 +912,19 @@ netlist       ``fde.v``                      ``flow/final.tcl``     copy of ``6_
                                                                     filler cells
 abstract      ``fde.lef``                    ``flow/view_lef.tcl``  ``write_abstract_lef``, every layer
                                                                     that carries a shape blocked
-parasitics    ``fde.spef``                   ``flow/view_spef.tcl`` OpenRCX with the kit's rules
+parasitics    ``fde_ss.spef``,               ``flow/view_spef.tcl`` OpenRCX with the kit's rules, one
+              ``fde_tt.spef``,                                      file under each corner's name
+              ``fde_ff.spef``
 constraints   ``fde_func.sdc``,              ``flow/view_sdc.tcl``  each mode's SDC read on the final
               ``fde_shift.sdc``,                                    database, written by ``write_sdc``
               ``fde_capture.sdc``
-timing models ``fde_ss.lib``, ``fde_ff.lib`` ``flow/view_lib.tcl``  ``write_timing_model``, functional
-                                                                    mode
+timing models ``fde_ss.lib``,                ``flow/view_lib.tcl``  ``write_timing_model``, functional
+              ``fde_tt.lib``,                                       mode, one session a corner
+              ``fde_ff.lib``
 ============= ============================== ====================== ======================================
 
-The kit's extraction rules hold a single RC model, so one SPEF serves both the SS and
-the FF corner. The constraints are read with the clock tree marked as built, so the port
+The kit's extraction rules hold a single RC model, so one extraction serves every
+corner and is written under each corner's name. The constraints are read with the clock tree marked as built, so the port
 budgets count from the mean clock arrival at the port registers of the extracted tree.
 Both corners are loaded for this, and the SPEF is read once for each of them.
 ``write_sdc`` expands the register groups of the crossing constraints into lists of
@@ -929,13 +932,13 @@ cells, which makes the functional file far longer than its sources.
 
 Each timing model is written in a session that loads only its own corner, because with
 both corners loaded the fast model takes the slow corner's clock-to-output. The model
-reads the written functional constraints without their ``set_driving_cell`` lines,
-since ``write_timing_model`` adds the driving cell's delay to every arc from an input.
-The models keep the constraints' derates. Their SRAM arcs rest on the SRAMs' typical
-view, so figures taken from them are estimates.
-
-While the func and capture constraints fail with the tree built at the ring clock mux
-(run 004), their files, and with them both timing models, cannot be written.
+reads the written functional constraints without their ``set_driving_cell`` and
+``set_load`` lines, since ``write_timing_model`` adds the driving cell's delay to every
+arc from an input and counted the output load twice. ``write_timing_model`` sets the
+derates aside, so the models carry no on-chip variation, and their output arcs carry the
+late delay only. Their SRAM arcs rest on the SRAMs' typical view, so figures taken from
+them are estimates. ``make views-check`` reads every view back, and the differences it
+finds are listed in the integration datasheet (``doc/integration.rst``).
 
 12 Sign-off run
 ===============
