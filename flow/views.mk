@@ -125,21 +125,27 @@ datasheet:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# The build to GDS, then the views, the sign-off command and the project's own
-# scripts. Every step after the GDS runs even when one before it fails, and the
-# target fails if any did. The clock figures, floorplan check and placement
-# figures read the final database, and the scan simulation reads its netlist.
-OWN_CHECKS := clock-figures clock-figures-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ occ-sdf reset-sim
+# The build to GDS, then the sign-off command beside the views and the
+# project's own scripts, which read no file that the command writes. The
+# command keeps all but three of the threads. Every step after the GDS runs
+# even when one before it fails, and the target fails if any did. The clock
+# figures, floorplan check and placement figures read the final database, and
+# the scan simulation reads its netlist.
+OWN_CHECKS   := clock-figures clock-figures-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ occ-sdf reset-sim
+SIGNOFF_LOG  := $(BUILD)/signoff_run.log
+SIGNOFF_JOBS := $(shell echo $$(( $(NUM_THREADS) > 6 ? $(NUM_THREADS) - 3 : 3 )))
 
 # signoff/fde.toml names the files of the default build folder.
 ifeq ($(BUILD),build/fde)
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	$(MAKE) -k views || status=1; \
-	$(MAKE) -k views-check views-check-bad || status=1; \
-	signoff run signoff/fde.toml --record -j $(NUM_THREADS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) CLOCKED=$(FINAL) CHECKED=$(FINAL) || status=1; \
+	signoff run signoff/fde.toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
+	$(MAKE) -k -j3 views NUM_THREADS=1 || status=1; \
+	$(MAKE) -k -j3 views-check views-check-bad NUM_THREADS=1 || status=1; \
+	$(MAKE) -k -j3 $(OWN_CHECKS) CLOCKED=$(FINAL) CHECKED=$(FINAL) NUM_THREADS=1 || status=1; \
 	$(MAKE) -C tests/scan scan-sim DB=$(abspath $(FINAL)) BUILD=$(abspath $(BUILD))/scan || status=1; \
+	wait $$pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 else
 signoff:
