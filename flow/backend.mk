@@ -60,7 +60,7 @@ FIGURES_DIR   := $(BUILD)/clock_figures
 # =============================================================================
 # Stages
 # =============================================================================
-.PHONY: cts modes route grt-repair droute eco final gds picture clock-figures clock-figures-bad clock-figures-case
+.PHONY: cts modes route grt-repair droute eco final gds picture layout-picture clock-figures clock-figures-bad clock-figures-case
 
 cts:     $(BUILD)/4_cts.odb
 modes:   $(BUILD)/4_2_modes.odb
@@ -71,6 +71,7 @@ eco:     $(BUILD)/5_2_eco.odb
 final:   $(BUILD)/6_final.odb
 gds:     $(BUILD)/6_final.gds
 picture: $(BUILD)/6_final.png
+layout-picture: $(BUILD)/6_final_units.png
 
 $(BUILD)/4_1_tree.odb: $(PLACED) flow/cts.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 4_1_tree $@ --in $(filter-out %.lib,$^) --env DONT_USE CTS_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
@@ -165,6 +166,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@
+
+# Cells by unit, SRAMs and clock trees, 1200 pixels wide for the README
+$(BUILD)/6_final_units.png: $(BUILD)/6_final.odb scripts/layout_picture.py
+	$(OPENROAD) -python -exit scripts/layout_picture.py $< $@ 1200
 
 # =============================================================================
 # Clock figures
