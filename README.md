@@ -17,6 +17,36 @@ estimator (blue), forward transform (dark green), MMSE and bin multiply (light
 green), inverse transform (purple) and tracker (lilac), with the nine SRAMs (black)
 on the south edge.
 
+`make layout-picture` draws the final database in the same unit colours, 1200
+pixels wide (`6_final_units.png` in the build folder). It adds the clock trees:
+the trunk nets as dark lines, the leaf nets as a light shade over the registers,
+and every clock buffer, clock gate and root switch in magenta. The SRAMs are grey
+with a black outline, and fill and tap cells are left out. A database without
+routing has its clock nets drawn from the global route guides, or as lines from
+driver to sinks (a bounding box above 64 sinks) when it has no guides either.
+The strip under the die holds one colour box an entry, without names, in the
+order of the following table.
+
+| Box | Colour | Cells |
+|---|---|---|
+| 1 | `#d6604d` red | correlator and detector (`u_acq`) |
+| 2 | `#f4a582` orange | front end (`u_frontend`) |
+| 3 | `#fddbc7` pale orange | clock-domain FIFO (`u_fifo`) |
+| 4 | `#d1e5f0` pale blue | regroup (`u_regroup`) |
+| 5 | `#92c5de` light blue | block buffer (`u_blkbuf`) |
+| 6 | `#4393c3` blue | channel estimator (`u_chanest`) |
+| 7 | `#2166ac` dark blue | sequencer (`u_seq`) |
+| 8 | `#1b7837` dark green | forward transform (`u_fwd`) |
+| 9 | `#a6dba0` light green | MMSE (`u_mmse`) |
+| 10 | `#5aae61` green | bin multiply (`u_binmul`) |
+| 11 | `#762a83` purple | inverse transform (`u_inv`) |
+| 12 | `#c2a5cf` lilac | tracker (`u_tracker`) |
+| 13 | `#bf812d` brown | register ring node (`u_ring`) |
+| 14 | `#bebebe` light grey | clock controllers, resets and other top-level cells |
+| 15 | `#787878` grey | SRAM |
+| 16 | `#ff00ff` magenta | clock buffer, inverter, clock gate or root switch |
+| 17 | `#141414` near black | clock trunk wire |
+
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the review cases are in `doc/design_review.rst`.
 
@@ -86,6 +116,7 @@ pytest where they are missing.
 | `make scan-sim` | shift simulation through all 16 chains of the chained netlist |
 | `make place` | flow through detailed placement with timing repair |
 | `make gds` | flow on to the clock trees, routing, the final database and the GDS |
+| `make layout-picture` | PNG of the final database by unit, with the SRAMs and the clock trees |
 | `make clock-figures` | skew and insertion through each controller, every mode, SS and FF |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
 | `make signoff` | everything to GDS and the views, then `signoff run --record` and the project's own checks |
