@@ -2,6 +2,7 @@
 # layout_picture.py : PNG of a database by unit, SRAMs and clocks
 # =============================================================================
 # Run as: openroad -python -exit scripts/layout_picture.py IN.odb OUT.png [WIDTH]
+import os
 import re
 import struct
 import sys
@@ -68,6 +69,8 @@ def write_png(path, pixels):
 # -----------------------------------------------------------------------------
 # Canvas
 # -----------------------------------------------------------------------------
+if not os.path.isfile(sys.argv[1]):
+    sys.exit(f"layout_picture: no database {sys.argv[1]}")
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
