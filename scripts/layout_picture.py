@@ -252,10 +252,10 @@ for net in clock_nets.values():
         line(x_max, y_min, x_max, y_max, CLOCK_WIRE, alpha=alpha)
         counts["box"] += 1
 
-# Tree cells go on top of the wires, at least 3 pixels wide so that the
+# Tree cells go on top of the wires, at least 2 pixels wide so that the
 # smallest buffers stay visible.
 for inst in tree_cells.values():
-    fill(*bounds(inst.getBBox()), CLOCK_CELL, least=3)
+    fill(*bounds(inst.getBBox()), CLOCK_CELL, least=2)
 
 # -----------------------------------------------------------------------------
 # Legend strip
