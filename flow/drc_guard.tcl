@@ -63,7 +63,7 @@ if {![llength $markers]} {
 # between such shapes and a pin is left for the second check to fail on.
 set nets {}
 foreach marker $markers {
-  foreach source [lindex $marker 3] {
+  foreach source [regexp -all -inline {\S+} [lindex $marker 3]] {
     if {![regexp {^net:(.+)$} $source -> name]} continue
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue

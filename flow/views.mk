@@ -131,7 +131,7 @@ datasheet:
 # even when one before it fails, and the target fails if any did. The clock
 # figures, floorplan check and placement figures read the final database, and
 # the scan simulation reads its netlist.
-OWN_CHECKS   := clock-figures clock-figures-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ occ-sdf reset-sim
+OWN_CHECKS   := clock-figures clock-figures-bad drc-guard-bad fpcheck fpcheck-bad figures scan-case scan-case-bad occ occ-sdf reset-sim
 SIGNOFF_LOG  := $(BUILD)/signoff_run.log
 SIGNOFF_JOBS := $(shell echo $$(( $(NUM_THREADS) > 6 ? $(NUM_THREADS) - 3 : 3 )))
 

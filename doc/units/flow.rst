@@ -780,7 +780,10 @@ fourth marker step turns to the router's stubborn-tile flow, which took 9.6 minu
 the test block below. A marker whose sources hold no routable net (supply nets or
 blockages only) fails the stage at once. On the test block the checker reported no
 marker for a supply wire over a pin, a supply wire across the other supply net's wire,
-or a blockage over a pin.
+or a blockage over a pin. The checker works in tiles of 7 by 7 gcells, and sign-off leaves
+out the false markers that a bare check reports at their edges. The stage does not, so
+such a marker is routed again like any other and, where it stays, fails the stage.
+The stage also does not trace the re-routed nets for opens, which sign-off does.
 
 The figures below were taken on a test block of 300 SDFHx1 scan flops with XOR
 feedback and 13 BUFx4 scan enable buffers (fanout 24), routed on M2 to M7 in a
