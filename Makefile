@@ -234,7 +234,7 @@ early: $(CHECKED)
 # =============================================================================
 # Verification
 # =============================================================================
-UNITS := macros fft acq frontend fifo regroup chanest binmul tracker ring
+UNITS := macros fft acq frontend fifo regroup blkbuf chanest binmul tracker ring
 
 .PHONY: model cases units unit-mutants occ occ-sdf reset-sim scan-sim $(addprefix unit-,$(UNITS)) bench mutants
 
