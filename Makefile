@@ -249,13 +249,14 @@ units: $(addprefix unit-,$(UNITS))
 $(addprefix unit-,$(UNITS)): unit-%:
 	$(MAKE) -C tests/unit/$*
 
-# Each applies one surviving mutant of the sign-off run to a copy of the RTL
-# and expects its unit bench to fail.
+# Each applies one mutant to a copy of the RTL and expects its unit bench to
+# fail: the survivors of the sign-off run, and the block buffer's own.
 unit-mutants:
 	$(MAKE) -C tests/unit/regroup mutant-total
 	$(MAKE) -C tests/unit/fft mutant-busy-count mutant-inv-run mutant-index
 	$(MAKE) -C tests/unit/binmul mutant-frame-noise
 	$(MAKE) -C tests/unit/chanest mutant-kill
+	$(MAKE) -C tests/unit/blkbuf mutants
 
 occ:
 	$(MAKE) -C tests/occ all bad

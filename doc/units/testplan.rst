@@ -326,20 +326,23 @@ S5     ``detect``, ``cut``, ``gaps``: every packet ends and the next is detected
 -----------------------
 
 The bench's runs reach 97.9 % of the RTL's lines (3,098 of 3,166) and 97.3 % of its
-branches (1,869 of 1,921) against a bar of 90 % (sign-off run of commit 461cdb6). Most of the rest are the clock
-controllers' test-mode states, which only the controller simulations reach, the
-block buffer's overflow path, and saturation branches that no packet within the
-specification drives.
+branches (1,869 of 1,921) against a bar of 90 % (run 012, commit 891aa63). Most of the
+rest are the clock controllers' test-mode states, which only the controller simulations
+reach, the block buffer's overflow path, which its unit bench drives (section 5.3), and
+saturation branches that no packet within the specification drives.
 
-The mutant check of the current RTL (sign-off run of commit 461cdb6) caught 28 of 30
-mutants drawn over all modules (bar 26) and 17 of 20 in control logic (bar 14), and
-left five survivors. All five are listed in section 5.1 with the unit bench check that
-now catches each, and four of them had survived the earlier run too. An earlier run on an earlier RTL caught 27 of 30 mutants drawn over all modules (bar 26) and 15 of 20 in control logic
-(bar 14). Those figures were taken with ``fde_cfg_cross`` simulated as written. Yosys
-writes its indexed register write (``dest_cfg[xfer_index*REG_W +: REG_W]``) as a
-part-select that runs partly out of range, and Verilator reads such a select as zero, so
-on that netlist every configuration value reaches its domain as zero and every run fails
-before any mutant is applied. Icarus reads the same netlist correctly.
+The mutant check of run 012 (commit 891aa63) caught 28 of 30 mutants drawn over all
+modules (bar 26) and 17 of 20 in control logic (bar 14). Its five survivors are exactly
+those of the sign-off run of commit 461cdb6, because the draw follows each expression's
+own text and none of those expressions has changed. Each of them fails the unit bench
+check listed in section 5.1, and ``make unit-mutants`` runs these checks in CI. An
+earlier run on an earlier RTL caught 27 of 30 mutants drawn over all modules (bar 26)
+and 15 of 20 in control logic (bar 14). Those figures were taken with ``fde_cfg_cross``
+simulated as written. Yosys writes its indexed register write
+(``dest_cfg[xfer_index*REG_W +: REG_W]``) as a part-select that runs partly out of
+range, and Verilator reads such a select as zero, so on that netlist every configuration
+value reaches its domain as zero and every run fails before any mutant is applied.
+Icarus reads the same netlist correctly.
 
 The mutant check runs the top-level bench only, so a survivor stays one there even when a
 unit bench catches it.
@@ -347,8 +350,8 @@ unit bench catches it.
 5.1 Survivors with a unit bench check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors of the current run are listed below with the reason why no short run can
-reach them.
+The survivors of run 012 are listed below with the reason why no short run of the
+top-level bench can reach them.
 
 ================ ============================= ================================================
 Module           Mutation                      Reason
@@ -413,8 +416,8 @@ The bench names each counter that it finds wrong.
 5.2 Other survivors of the earlier run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The survivors of the earlier run that the current run did not leave are listed below with
-the reason why no short run can reach them.
+The survivors of the earlier run that run 012 did not leave are listed below with the
+reason why no short run can reach them.
 
 =============================== ============================================================
 Survivor                        Reason
@@ -424,15 +427,130 @@ in ``part_b_12``                coefficient only through a rounding carry
 ``fde_fft_inv``, ``~rst_n``     the gated datapath then misses its reset only when the
 inverted in ``run``             transform is idle, where its registers already hold their
                                 reset values
-``fde_block_buffer``,           the overflow path needs two windows to meet two busy
-``!dropping`` stuck at 1        buffers, which the stated rates exclude
+``fde_block_buffer``,           changes nothing at the ports (below)
+``!dropping`` stuck at 1
 ``fde_tracker``, line clock     the line then shifts while it holds no valid chip, which
 gate enable stuck at 1          changes only power
 =============================== ============================================================
 
 The clock gate check of the fft bench also fails on the ``fde_fft_inv`` survivor, whose
-gate then opens outside reset (target ``mutant-inv-run``). The other three have no unit
-bench check.
+gate then opens outside reset (target ``mutant-inv-run``). The ``fde_mmse_lane`` and
+``fde_tracker`` survivors have no unit bench check.
+
+``!dropping`` appears twice in ``fde_block_buffer``, in ``store`` and in ``push``, and
+the block buffer bench passes with either one stuck at 1 over 3 seeds of about 12
+overflows each. After an overflow no window is being filled, and every slot of the
+queue holds a word of the dropped window, since the overflowing word is written into
+the head slot. Stuck in ``store``, the dropped words are written into the slot after the
+last counted one but never counted, and the next pushed word overwrites that slot, so
+the queue never shows them. Stuck in ``push``, the dropped words are counted but not
+written, so the counted slots show earlier words of the same window. None of them is a
+first word, so each is discarded in the cycle after it becomes the head, without a
+write. In both cases the next first word reaches the head in the same cycle as without
+the mutant, and the macros, ``rd_ready`` and the output are unchanged. A queue that
+overflows while it holds the first word of a second window cut short behind it would
+keep that word in a slot, and is not reached.
+
+5.3 Block buffer unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top-level bench drives the block buffer only with a prompt reader at the stated
+rates, so ``fde_block_buffer`` has a testbench of its own in ``tests/unit/blkbuf``
+(module ``tb_blkbuf``, run by ``make units``). It holds a cycle model of the buffer
+written from its specification in the front end chapter: a plain four-word first-in
+first-out queue whose head flags are read from the head entry, two regions holding
+windows by number, the write rules (a free region, a restart on a new first word, a
+fill behind a started read, a wait while the read uses the word's macro), the overflow
+that drops a window whole, ``clear``, the registered reset and the three-stage read.
+The model does not place regions, because no port shows which one holds a window.
+
+On every cycle after the first reset, ``rd_ready`` and ``out_valid`` must equal the
+model's, and with them ``rd_pkt_first``, ``rd_drift``, ``out_first`` and ``out_word``.
+Apart from the model, every read must show exactly 256 consecutive words of one window
+that was offered whole, from 3 cycles after ``rd_start``, in the order in which the
+windows arrived, with the ``rd_pkt_first`` and ``rd_drift`` seen at ``rd_start``, and
+``out_valid`` must be low from the second edge of a reset. Every word carries its
+window's number and its place in a spread 32-bit pattern, and idle input cycles carry
+random flags and data. The cases are listed below.
+
+========================== ============================================= ===========================
+Case                       Stimulus                                      Expected
+========================== ============================================= ===========================
+empty                      ``rd_start`` pulsed while nothing is stored   ignored
+air rate                   24 windows, 22 % idle input cycles, reader    nothing dropped
+                           0 to 3 cycles late
+air rate, late reader      30 windows, reader 72 to 140 cycles late, so  model only
+                           that reads run while windows end
+full rate                  10 windows back to back, reader at once       nothing dropped, reads
+                                                                         256 cycles apart
+full rate, one late start  one start late by 1, 2, 3, 6, 50 or 200       nothing dropped at 1
+                           cycles                                        and 2
+full rate, late reader     every start late by 1 to 4 cycles, 0 to 3     model only
+                           idle cycles between windows
+both regions full          a third window with the reader back after 0   model only (kept up to
+                           to 6 of its words                             2, dropped whole after)
+reader held                four windows                                  two dropped whole
+cut windows                1 to 255 words, then a whole window, at both  every whole window read
+                           rates and with the reader held
+stray words                words of a window whose first word was lost   dropped
+clear                      during a fill behind a read, a first word in  the read and the waiting
+                           the next cycle; with a first word waiting in  window finish; the
+                           the queue                                     queued window is dropped
+reset                      1 to 3 cycles in mid traffic, a first word    the next windows are read
+                           in the first cycle out of reset
+random                     400 windows: rates, cut windows, stray words, model only
+                           readers up to 700 cycles late, clears, resets
+========================== ============================================= ===========================
+
+The runs of ``make -C tests/unit/blkbuf`` on the frozen RTL (seeds 1, 2 and 3) give the
+figures below, which show that the bench reaches the queue's limit and every write
+rule.
+
+============================================== ========== ========== ==========
+Figure                                         Seed 1     Seed 2     Seed 3
+============================================== ========== ========== ==========
+cycles checked                                 221,930    223,286    222,900
+whole windows offered                          653        654        663
+whole windows read                             636        633        645
+cycles with four words queued                  779        798        778
+overflows                                      12         11         11
+fills behind a read                            165        152        154
+writes held by the read's macro                6,565      6,311      6,470
+restarts by a new first word                   52         52         41
+============================================== ========== ========== ==========
+
+The full-rate cases show that one late start costs no window (up to 200 cycles tried),
+because the lateness stays in the read's timing and the regions absorb it. What fills
+the queue is a write held by the read's macro, which each late start can add at the full
+rate. A reader that is late by 1 cycle at every window therefore drops a window after
+about four windows.
+
+Each mutant below is applied by sed to a copy of the RTL in the bench's build folder
+(``make -C tests/unit/blkbuf mutant-NAME``, all of them by ``mutants``), and the target
+passes only when the bench fails with the message given. ``make unit-mutants`` runs them
+in CI. The first two are in the head flags, which run 007 put into registers.
+
+========== ======================================================= ===================
+Target     Mutation                                                Message
+========== ======================================================= ===================
+follow     the next head's flags are taken from the head slot,     ``out_word``
+           not from the slot after it
+last       a head that stays loses its last flag                   ``rd_ready 0``
+overflow   the queue takes a fifth word (limit 4 read as 5)        ``rd_ready 0``
+order      a completed window becomes the next read even while an  ``rd_drift``
+           older one waits
+clear      ``clear`` leaves the queue's words in place             ``rd_ready 1``
+========== ======================================================= ===================
+
+The bench also fails on a fill behind the read switched off, a restart switched off,
+the read-end term of ``rd_ready`` removed, a wrong reset of the one-hot head select,
+the completion taken at word 254, the input word taken as the next head when three
+words wait rather than one, and a clear that keeps the window being filled. It passes on ``!dropping`` stuck
+at 1 (section 5.2), on the dropping flag cleared by an overflow, which also changes
+nothing at the ports, and on the head flags kept, and not taken from the input word,
+when a full queue overflows. That last mutation changes the ports only when a queue
+that holds the middle of one window overflows on the first word of the next, which the
+bench does not reach.
 
 6. Controller simulation with routed delays
 -------------------------------------------
@@ -553,6 +671,7 @@ The bench does not cover the following.
 - The test modes (shift and capture) and the clock controllers' transitions, which
   have their own simulations.
 - Overflow of the crossing FIFO, which the specification excludes, and two windows
-  meeting two busy block buffers, which cannot happen at the stated rates.
+  meeting two busy block buffers, which cannot happen at the stated rates. The block
+  buffer's unit bench covers the latter (section 5.3).
 - A configuration write that lands during a packet's detection or its response
   transform, whose outcome the specification leaves to the next packet.
