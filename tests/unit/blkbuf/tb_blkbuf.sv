@@ -96,7 +96,6 @@ module tb_blkbuf;
   // list whose head flags are read directly. Region numbers are not modelled,
   // because the ports never show them.
   int q_id    [DEPTH];
-  int q_index [DEPTH];
   bit q_first [DEPTH];
   bit q_last  [DEPTH];
   int q_count = 0;
@@ -114,9 +113,9 @@ module tb_blkbuf;
   int m_fill_id = 0;
   int m_fill_pos = 0;
 
-  bit m_mid_valid = 1'b0;
-  int m_mid_id = 0;
-  int m_mid_pos = 0;
+  bit m_macro_valid = 1'b0;
+  int m_macro_id = 0;
+  int m_macro_pos = 0;
   bit m_out_valid = 1'b0;
   int m_out_id = 0;
   int m_out_pos = 0;
@@ -143,14 +142,14 @@ module tb_blkbuf;
   endfunction
 
   task automatic model_reset();
-    q_count      = 0;
-    m_dropping   = 1'b0;
-    m_done_count = 0;
-    m_reading    = 1'b0;
-    m_filling    = 1'b0;
-    m_behind     = 1'b0;
-    m_mid_valid  = 1'b0;
-    m_out_valid  = 1'b0;
+    q_count       = 0;
+    m_dropping    = 1'b0;
+    m_done_count  = 0;
+    m_reading     = 1'b0;
+    m_filling     = 1'b0;
+    m_behind      = 1'b0;
+    m_macro_valid = 1'b0;
+    m_out_valid   = 1'b0;
   endtask
 
   task automatic model_step();
@@ -170,12 +169,12 @@ module tb_blkbuf;
     bit head_first;
 
     // output: address, macro, register
-    m_out_valid = m_mid_valid;
-    m_out_id    = m_mid_id;
-    m_out_pos   = m_mid_pos;
-    m_mid_valid = m_reading;
-    m_mid_id    = m_read_id;
-    m_mid_pos   = m_read_pos;
+    m_out_valid   = m_macro_valid;
+    m_out_id      = m_macro_id;
+    m_out_pos     = m_macro_pos;
+    m_macro_valid = m_reading;
+    m_macro_id    = m_read_id;
+    m_macro_pos   = m_read_pos;
 
     // head of the queue: write, discard or wait
     ok         = 1'b0;
@@ -234,14 +233,12 @@ module tb_blkbuf;
       if (pop && !overflow) begin
         for (int s = 0; s < DEPTH - 1; s++) begin
           q_id[s]    = q_id[s+1];
-          q_index[s] = q_index[s+1];
           q_first[s] = q_first[s+1];
           q_last[s]  = q_last[s+1];
         end
       end
       if (push) begin
         q_id[kept]    = int'((win_word * UNSPREAD) >> 8);
-        q_index[kept] = int'(win_word * UNSPREAD) & 255;
         q_first[kept] = win_first;
         q_last[kept]  = win_last;
       end
@@ -259,10 +256,10 @@ module tb_blkbuf;
       end
       else if (write) begin
         if (head_first) begin
-          restarts    += int'(m_filling);
+          restarts     += int'(m_filling);
           behind_fills += int'(behind && !m_filling);
-          m_fill_id    = head_id;
-          m_behind     = behind;
+          m_fill_id     = head_id;
+          m_behind      = behind;
         end
         m_fill_pos = index + 1;
         m_filling  = !done;
