@@ -284,13 +284,20 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
+# The flow to the legalized placement and its early sign-off are the longest
+# chain, so they start first, and the function checks, the model tests and
+# the simulations run beside them. Output is grouped by target.
+CI_JOBS ?= 4
+
+.PHONY: ci-function ci-place
+
 ci:
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-place ci-function model units occ reset-sim unit-mutants
+
+ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage
-	$(PYTHON) -m pytest model/tests -q
-	$(MAKE) -j5 units occ reset-sim
-	$(MAKE) unit-mutants
-	$(MAKE) -j3 ci-flow
-	$(MAKE) early
+
+ci-place: ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/checks $(BUILD)/logs
