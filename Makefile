@@ -284,20 +284,25 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# The flow to the legalized placement and its early sign-off are the longest
-# chain, so they start first, and the function checks, the model tests and
-# the simulations run beside them. Output is grouped by target.
+# Two makes share four jobs. The placement chain and its early sign-off take
+# the longest, and each of their stages runs on the make's own job, so none
+# waits behind a simulation. The function checks, the model tests and the
+# simulations run in the other make. Output is grouped by target.
 CI_JOBS ?= 4
 
-.PHONY: ci-function ci-place
+.PHONY: ci-chain ci-checks ci-function
 
 ci:
-	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-place ci-function model units occ reset-sim unit-mutants
+	$(MAKE) -j$(CI_JOBS) ci-chain ci-checks
+
+ci-chain:
+	$(MAKE) --output-sync=target early ci-flow
+
+ci-checks:
+	$(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage
-
-ci-place: ci-flow early
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/checks $(BUILD)/logs
