@@ -287,7 +287,9 @@ mutants:
 # Two makes share four jobs. The placement chain and its early sign-off take
 # the longest, and each of their stages runs on the make's own job, so none
 # waits behind a simulation. The function checks, the model tests and the
-# simulations run in the other make. Output is grouped by target.
+# simulations run in the other make, at a lower priority and with the
+# sign-off command held to four cores, so that the chain's single-threaded
+# synthesis keeps a core. Output is grouped by target.
 CI_JOBS ?= 4
 
 .PHONY: ci-chain ci-checks ci-function
@@ -299,10 +301,10 @@ ci-chain:
 	$(MAKE) --output-sync=target early ci-flow
 
 ci-checks:
-	$(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
+	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
 
 ci-function:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/checks $(BUILD)/logs
