@@ -234,9 +234,11 @@ early: $(CHECKED)
 # =============================================================================
 # Verification
 # =============================================================================
-UNITS := macros fft acq frontend fifo regroup blkbuf chanest binmul tracker ring
+UNITS        := macros fft acq frontend fifo regroup blkbuf chanest binmul tracker ring
+MUTANT_UNITS := fft blkbuf regroup binmul chanest
 
-.PHONY: model cases units unit-mutants occ occ-sdf reset-sim scan-sim $(addprefix unit-,$(UNITS)) bench mutants
+.PHONY: model cases units unit-mutants $(addprefix unit-mutants-,$(MUTANT_UNITS)) occ occ-sdf reset-sim scan-sim \
+        $(addprefix unit-,$(UNITS)) bench mutants
 
 model:
 	$(PYTHON) -m pytest model/tests -q
@@ -250,13 +252,24 @@ $(addprefix unit-,$(UNITS)): unit-%:
 	$(MAKE) -C tests/unit/$*
 
 # Each applies one mutant to a copy of the RTL and expects its unit bench to
-# fail: the survivors of the sign-off run, and the block buffer's own.
-unit-mutants:
-	$(MAKE) -C tests/unit/regroup mutant-total
+# fail: the survivors of the sign-off run, and the block buffer's own. The
+# longest come first.
+unit-mutants: $(addprefix unit-mutants-,$(MUTANT_UNITS))
+
+unit-mutants-fft:
 	$(MAKE) -C tests/unit/fft mutant-busy-count mutant-inv-run mutant-index
-	$(MAKE) -C tests/unit/binmul mutant-frame-noise
-	$(MAKE) -C tests/unit/chanest mutant-kill
+
+unit-mutants-blkbuf:
 	$(MAKE) -C tests/unit/blkbuf mutants
+
+unit-mutants-regroup:
+	$(MAKE) -C tests/unit/regroup mutant-total
+
+unit-mutants-binmul:
+	$(MAKE) -C tests/unit/binmul mutant-frame-noise
+
+unit-mutants-chanest:
+	$(MAKE) -C tests/unit/chanest mutant-kill
 
 occ:
 	$(MAKE) -C tests/occ all bad
