@@ -297,12 +297,13 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Two makes share four jobs. The placement chain and its early sign-off take
-# the longest, and each of their stages runs on the make's own job, so none
-# waits behind a simulation. The function checks, the model tests and the
-# simulations run in the other make, at a lower priority and with the
-# sign-off command held to four cores, so that the chain's single-threaded
-# synthesis keeps a core. Output is grouped by target.
+# Two makes share the CI's jobs. The chain runs synthesis through the
+# legalized placement on its make's own job, and then the early sign-off
+# beside the flow checks, which take the jobs that the other make frees. The
+# function checks, the simulations, the unit benches and their mutants and
+# the model tests run in the other make at a lower priority, longest first,
+# so that no long one starts late and holds a job that the chain needs.
+# Output is grouped by target.
 CI_JOBS ?= 4
 
 .PHONY: ci-chain ci-checks ci-function
@@ -314,10 +315,10 @@ ci-chain:
 	$(MAKE) --output-sync=target early ci-flow
 
 ci-checks:
-	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
+	nice -n 5 $(MAKE) --output-sync=target ci-function reset-sim unit-mutants units model occ
 
 ci-function:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS)
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/checks $(BUILD)/logs
