@@ -107,10 +107,11 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, early sign-off |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, early sign-off |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
+| `make unit-mutants` | unit benches on mutated copies of the RTL, each of which must fail |
 | `make occ` | clock controller simulations, with their bad cases |
 | `make reset-sim` | four-state reset simulation |
 | `make scan-sim` | shift simulation through all 16 chains of the chained netlist |
@@ -136,8 +137,9 @@ and run. The main ones:
 - Sign-off's routing check finds one M3 corner spacing marker (run 012) that the
   detailed router did not report.
 - The cell count is about twice the 50,000 of the plan even at W = 8.
-- The block buffer's changes of run 007 have no unit bench; they were compared with
-  the earlier RTL in a harness outside the project, and the top bench covers them.
+- The block buffer's unit bench covers run 007's changes but passes with `!dropping`
+  stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
+  section 5.2).
 - The clock controllers and the scan chains are checked by the project's own
   simulations without cell delays; the power check's activity also comes from a run
   without cell delays.
