@@ -252,8 +252,7 @@ $(addprefix unit-,$(UNITS)): unit-%:
 	$(MAKE) -C tests/unit/$*
 
 # Each applies one mutant to a copy of the RTL and expects its unit bench to
-# fail: the survivors of the sign-off run, and the block buffer's own. The
-# longest come first.
+# fail: the survivors of the sign-off run, and the block buffer's own.
 unit-mutants: $(addprefix unit-mutants-,$(MUTANT_UNITS))
 
 unit-mutants-fft:
@@ -300,9 +299,10 @@ mutants:
 # Two makes share the CI's jobs. The chain runs synthesis through the
 # legalized placement on its make's own job, and then the early sign-off
 # beside the flow checks, which take the jobs that the other make frees. The
-# function checks, the simulations, the unit benches and their mutants and
-# the model tests run in the other make at a lower priority, longest first,
-# so that no long one starts late and holds a job that the chain needs.
+# function checks, the model tests, the unit benches, the simulations and the
+# unit mutants run in the other make at a lower priority, in that order. The
+# reset simulation and the mutants are kept to the end because their many
+# parallel compiles and runs, started first, slowed the chain's synthesis.
 # Output is grouped by target.
 CI_JOBS ?= 4
 
@@ -315,7 +315,7 @@ ci-chain:
 	$(MAKE) --output-sync=target early ci-flow
 
 ci-checks:
-	nice -n 5 $(MAKE) --output-sync=target ci-function reset-sim unit-mutants units model occ
+	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)
