@@ -234,9 +234,11 @@ early: $(CHECKED)
 # =============================================================================
 # Verification
 # =============================================================================
-UNITS := macros fft acq frontend fifo regroup chanest binmul tracker ring
+UNITS        := macros fft acq frontend fifo regroup blkbuf chanest binmul tracker ring
+MUTANT_UNITS := fft blkbuf regroup binmul chanest
 
-.PHONY: model cases units unit-mutants occ occ-sdf reset-sim scan-sim $(addprefix unit-,$(UNITS)) bench mutants
+.PHONY: model cases units unit-mutants $(addprefix unit-mutants-,$(MUTANT_UNITS)) occ occ-sdf reset-sim scan-sim \
+        $(addprefix unit-,$(UNITS)) bench mutants
 
 model:
 	$(PYTHON) -m pytest model/tests -q
@@ -249,12 +251,23 @@ units: $(addprefix unit-,$(UNITS))
 $(addprefix unit-,$(UNITS)): unit-%:
 	$(MAKE) -C tests/unit/$*
 
-# Each applies one surviving mutant of the sign-off run to a copy of the RTL
-# and expects its unit bench to fail.
-unit-mutants:
-	$(MAKE) -C tests/unit/regroup mutant-total
+# Each applies one mutant to a copy of the RTL and expects its unit bench to
+# fail: the survivors of the sign-off run, and the block buffer's own.
+unit-mutants: $(addprefix unit-mutants-,$(MUTANT_UNITS))
+
+unit-mutants-fft:
 	$(MAKE) -C tests/unit/fft mutant-busy-count mutant-inv-run mutant-index
+
+unit-mutants-blkbuf:
+	$(MAKE) -C tests/unit/blkbuf mutants
+
+unit-mutants-regroup:
+	$(MAKE) -C tests/unit/regroup mutant-total
+
+unit-mutants-binmul:
 	$(MAKE) -C tests/unit/binmul mutant-frame-noise
+
+unit-mutants-chanest:
 	$(MAKE) -C tests/unit/chanest mutant-kill
 
 occ:
@@ -283,13 +296,29 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
+# Two makes share the CI's jobs. The chain runs synthesis through the
+# legalized placement on its make's own job, and then the early sign-off
+# beside the flow checks, which take the jobs that the other make frees. The
+# function checks, the model tests, the unit benches, the simulations and the
+# unit mutants run in the other make at a lower priority, in that order. The
+# reset simulation and the mutants are kept to the end because their many
+# parallel compiles and runs, started first, slowed the chain's synthesis.
+# Output is grouped by target.
+CI_JOBS ?= 4
+
+.PHONY: ci-chain ci-checks ci-function
+
 ci:
-	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage
-	$(PYTHON) -m pytest model/tests -q
-	$(MAKE) -j5 units occ reset-sim
-	$(MAKE) unit-mutants
-	$(MAKE) -j3 ci-flow
-	$(MAKE) early
+	$(MAKE) -j$(CI_JOBS) ci-chain ci-checks
+
+ci-chain:
+	$(MAKE) --output-sync=target early ci-flow
+
+ci-checks:
+	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
+
+ci-function:
+	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)
 
 clean-flow:
 	rm -rf $(BUILD)/[123]_* $(BUILD)/checks $(BUILD)/logs
