@@ -1008,11 +1008,15 @@ finds are listed in the integration datasheet (``doc/integration.rst``).
 12 Sign-off run
 ===============
 
-``make signoff`` builds the block from synthesis to GDS and the views, and then runs
-``signoff run signoff/fde.toml --record``, which writes the run's figures to
-``runs/signoff.csv``. The project's own checks follow on the final database: the clock
-figures, the floorplan check, the placement figures and the bad case of each, the clock
-controller simulations, the reset simulation and the scan shift simulation of the final
-netlist. Every step runs even when one before it fails, and the target fails if any
+``make signoff`` builds the block from synthesis to GDS, and then starts ``signoff run
+signoff/fde.toml --record``, which writes the run's figures to ``runs/signoff.csv``. The
+command reads none of the files that the views or the project's own checks write, so
+they run beside it. The command gets all but three of ``NUM_THREADS``, and the views,
+their read-back and the own checks share the other three, one thread each. The own
+checks read the final database: the clock figures, the routing check's bad case, the
+floorplan check, the placement figures, the scan enable constants and the bad case of
+each, the clock controller simulations with and without delays, the reset simulation
+and the scan shift simulation of the final netlist. Every step runs even when one
+before it fails, the command's log is printed at the end, and the target fails if any
 step did. ``signoff/fde.toml`` names the files under ``build/fde``, so the target
 refuses any other ``BUILD``.
