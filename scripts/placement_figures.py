@@ -33,6 +33,8 @@ dbu = block.getDbUnitsPerMicron()
 # they do in sign-off's placed_cells.
 counts = {"cells": 0, "macros": 0, "taps": 0, "flops": 0, "buffers": 0, "slvt": 0, "lvt": 0, "rvt": 0}
 area = {"cells": 0.0, "macros": 0.0, "taps": 0.0}
+unit_cells = {}
+unit_flops = {}
 for inst in block.getInsts():
     master = inst.getMaster()
     name = master.getName()
@@ -47,8 +49,16 @@ for inst in block.getInsts():
         continue
     counts["cells"] += 1
     area["cells"] += size
+
+    # Cells that the tree, repair and scan stages added carry no unit in their
+    # names, so they count under "other" with the top level's own cells.
+    unit = inst.getName().split(".", 1)[0]
+    if "." not in inst.getName() or not unit.startswith("u_"):
+        unit = "other"
+    unit_cells[unit] = unit_cells.get(unit, 0) + 1
     if name.startswith(("SDF", "DFF", "DHL", "DLL")):
         counts["flops"] += 1
+        unit_flops[unit] = unit_flops.get(unit, 0) + 1
     if name.startswith(("BUF", "HB")):
         counts["buffers"] += 1
     flavour = name.rsplit("_", 1)[-1]
@@ -61,6 +71,8 @@ slvt_share = counts["slvt"] / max(counts["cells"], 1)
 
 for name, value in counts.items():
     print(f"FIGURE placed_{name} {value}")
+for unit in sorted(unit_cells):
+    print(f"FIGURE unit {unit} cells {unit_cells[unit]} registers {unit_flops.get(unit, 0)}")
 print(f"FIGURE cell_area_um2 {area['cells']:.1f}")
 print(f"FIGURE core_area_um2 {core_area:.1f}")
 print(f"FIGURE utilization_pct {100 * utilization:.2f}")
