@@ -44,11 +44,47 @@ proc print_markers {markers} {
   if {[llength $markers] > 50} { puts "DRC  ... [expr {[llength $markers] - 50}] more in the report" }
 }
 
+# The checker works in tiles of 7 gcells, and a bare check reports false
+# markers along their edges, which sign-off leaves out. In run 013, all 422
+# markers of a bare check of the routed block lay within 0.039 um of the lines
+# 3.5 gcells off the gcell grid, every 7 gcells in x and y, and none elsewhere.
+# Markers within 0.04 um of those lines are counted and reported but not
+# routed again, so a real marker there is left to sign-off.
+set gcell_grid [$block getGCellGrid]
+set dbu        [$block getDbUnitsPerMicron]
+set grid_x     [$gcell_grid getGridX]
+set grid_y     [$gcell_grid getGridY]
+set gcell_x    [expr {double([lindex $grid_x 1] - [lindex $grid_x 0]) / $dbu}]
+set gcell_y    [expr {double([lindex $grid_y 1] - [lindex $grid_y 0]) / $dbu}]
+set tile_x     [list [expr {[lindex $grid_x 0] / double($dbu) + 3.5 * $gcell_x}] [expr {7 * $gcell_x}]]
+set tile_y     [list [expr {[lindex $grid_y 0] / double($dbu) + 3.5 * $gcell_y}] [expr {7 * $gcell_y}]]
+
+proc near_tile_edge {low high tile} {
+  lassign $tile origin pitch
+  set index [expr {round((($low + $high) / 2.0 - $origin) / $pitch)}]
+  foreach k [list [expr {$index - 1}] $index [expr {$index + 1}]] {
+    set line [expr {$origin + $k * $pitch}]
+    if {$line >= $low - 0.04 && $line <= $high + 0.04} { return 1 }
+  }
+  return 0
+}
+
+proc away_from_tile_edges {markers} {
+  set kept {}
+  foreach marker $markers {
+    lassign [lindex $marker 2] x1 y1 x2 y2
+    if {[near_tile_edge $x1 $x2 $::tile_x] || [near_tile_edge $y1 $y2 $::tile_y]} continue
+    lappend kept $marker
+  }
+  return $kept
+}
+
 # -----------------------------------------------------------------------------
 # Check
 # -----------------------------------------------------------------------------
-set markers [check_block $report_dir/drc_guard.drc]
-puts "DRC markers: [llength $markers]"
+set all_markers [check_block $report_dir/drc_guard.drc]
+set markers     [away_from_tile_edges $all_markers]
+puts "DRC markers: [llength $all_markers], [expr {[llength $all_markers] - [llength $markers]}] at the checker's tile edges"
 print_markers $markers
 
 if {![llength $markers]} {
@@ -104,8 +140,9 @@ check_antennas
 # -----------------------------------------------------------------------------
 # Check again
 # -----------------------------------------------------------------------------
-set markers [check_block $report_dir/drc_guard_after.drc]
-puts "DRC markers after repair: [llength $markers]"
+set all_markers [check_block $report_dir/drc_guard_after.drc]
+set markers     [away_from_tile_edges $all_markers]
+puts "DRC markers after repair: [llength $markers], and [expr {[llength $all_markers] - [llength $markers]}] at the checker's tile edges"
 print_markers $markers
 if {[llength $markers]} { error "DRC markers remain after repair" }
 

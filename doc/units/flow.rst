@@ -765,7 +765,8 @@ The stage works in the steps listed below. Its lines in the log begin with ``DRC
 Step   Work
 ====== ================================================================================
 1      check of the whole block at ``NUM_THREADS``, report ``reports/drc_guard.drc``;
-       with no marker the input is copied unchanged and the stage ends
+       with no marker away from the checker's tile edges the input is copied
+       unchanged and the stage ends
 2      the wires of every signal and clock net named at a marker are removed
 3      detailed routing in single steps without pin access, since every instance
        keeps its stored access points and every net its stored guides: one
@@ -776,16 +777,23 @@ Step   Work
 5      any marker left fails the stage, otherwise the database is written
 ====== ================================================================================
 
+A bare check reports false markers along the edges of the checker's tiles, and
+sign-off leaves them out. On the routed block of run 013 the check found 422 markers
+(end-of-line keep-out, spacing and corner spacing on M2 to M5), and every one of them
+lay within 0.039 um of the lines 3.5 gcells off the gcell grid, every 7 gcells in x
+and y. The stage therefore counts and reports the markers within 0.04 um of those
+lines, but it routes none of their nets again and does not fail on them. A real
+marker on such a line is left to sign-off's routing check. Run 012's corner spacing
+marker lay 0.078 um from the nearest line.
+
 A plain ``detailed_route`` is not used for the repair. It sweeps the whole die in its
 first iterations and turns to a full rip-up when a marker is left after the 16th. A
 fourth marker step turns to the router's stubborn-tile flow, which took 9.6 minutes on
 the test block below. A marker whose sources hold no routable net (supply nets or
 blockages only) fails the stage at once. On the test block the checker reported no
 marker for a supply wire over a pin, a supply wire across the other supply net's wire,
-or a blockage over a pin. The checker works in tiles of 7 by 7 gcells, and sign-off leaves
-out the false markers that a bare check reports at their edges. The stage does not, so
-such a marker is routed again like any other and, where it stays, fails the stage.
-The stage also does not trace the re-routed nets for opens, which sign-off does.
+or a blockage over a pin. The stage also does not trace the re-routed nets for opens,
+which sign-off does.
 
 The figures below were taken on a test block of 300 SDFHx1 scan flops with XOR
 feedback and 13 BUFx4 scan enable buffers (fanout 24), routed on M2 to M7 in a
