@@ -319,13 +319,9 @@ switch $step {
     foreach pass {1 2} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     }
-    # Setup repair speeds up cells on short paths too, and took hold at FF from
-    # 12.0 to 5.6 ps in run 013's global route repair, so hold is repaired once
-    # more after it.
     if {$mode eq "func"} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
         -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
     }
 
     # ---- legalize the new and resized cells only ------------------------------

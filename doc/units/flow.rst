@@ -624,11 +624,11 @@ Order  Session               Work
 2      figures, each mode    slack of the routed input, three sessions side by side;
                              where every mode meets its margins the input is kept and
                              the stage ends here
-3      repair shift          hold at SS, TT and FF
+3      repair shift          hold at FF and TT
 4      extraction            SPEF after the shift repair
-5      repair capture        hold at SS, TT and FF
+5      repair capture        hold at FF and TT
 6      extraction            SPEF after the capture repair
-7      repair func           hold at SS, TT and FF, setup at SS, hold again
+7      repair func           hold at FF and TT, then setup at SS
 8      routing               incremental global route, detailed route, fill
 9      extraction            SPEF of the restored routing
 10     figures, each mode    slack of the restored routing, three sessions side by side
@@ -657,9 +657,7 @@ that misses setup at SS goes one step faster, for up to four rounds, and a cell 
 path that misses hold goes one step slower where the setup slack through it keeps its
 margin. It then repairs hold at the stage's hold margin with its setup margin, so that
 no hold buffer makes setup fail in that mode, and in func repairs setup with the bounds
-of the tree repair stage and hold once more, since the setup repair speeds up cells on
-short paths too (in run 013's global route repair it took hold at FF from 12.0 to
-5.6 ps). In capture, the hold paths from the ``scan_in`` ports into the
+of the tree repair stage. In capture, the hold paths from the ``scan_in`` ports into the
 chain heads get a margin of their own in the stages before routing (section 8.9). Hold repair
 can stop with endpoints left (RSZ-0064), so it runs twice. The setup repair removes no
 buffers, because the test modes' hold buffers look redundant in func. Every cell that
