@@ -70,9 +70,15 @@ def area_of(inst):
     return um(master.getWidth()) * um(master.getHeight())
 
 
+# Filler and decap cells hold no logic, and a routed block is filled to the
+# brim, so they count toward no utilization.
+def is_fill(inst):
+    return inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+
+
 def utilization(target):
     core = target.getCoreArea()
-    used = sum(area_of(inst) for inst in target.getInsts())
+    used = sum(area_of(inst) for inst in target.getInsts() if not is_fill(inst))
     return used / (um(core.dx()) * um(core.dy()))
 
 
@@ -107,6 +113,8 @@ else:
         left, right = int(left), int(right)
         used = 0.0
         for inst in block.getInsts():
+            if is_fill(inst):
+                continue
             box = inst.getBBox()
             overlap = min(box.xMax(), right) - max(box.xMin(), left)
             if overlap > 0:
