@@ -18,11 +18,13 @@ and ``scan_clk`` (100 MHz) shifts its 16 scan chains. Its function is specified 
 the fde specification (fde: single-carrier synchronizer and equalizer) and its ports
 and registers in the fde interface.
 
-The block is not signed off. Every view and every figure below comes from run 012,
-whose final database is the routed block before its timing ECO, because the ECO's
-re-route had not ended. Setup, hold and slew are open on that database, and one
-routing marker stands. Each generated table names the run that made it, and
-``make datasheet`` writes them again from a later database (section 10.3).
+The block is not signed off yet. Every view and every figure below comes from run
+013, whose final database is the routed block, which the timing ECO and the routing
+check kept unchanged. On it the sign-off command passed setup and hold in every mode
+at SS, TT and FF, the electrical limits, DRC, LVS, power and IR drop, but its verdict
+was not a pass (see the table below and the README). Each generated table names the
+run that made it, and ``make datasheet`` writes them again from a later database
+(section 10.3).
 
 .. begin generated status, written by make datasheet
 
