@@ -28,27 +28,16 @@ run that made it, and ``make datasheet`` writes them again from a later database
 
 .. begin generated status, written by make datasheet
 
-The sign-off run of run 012 judged the database that these views were written from and
+The sign-off run of run 013 judged the database that these views were written from and
 gave SIGNOFF FAIL. The items that did not pass are listed below.
 
-========== ====== ======================= =============================================================================
-Check      Result Item                    Figure
-========== ====== ======================= =============================================================================
-routing    fail   rules/Corner_Spacing/M3 1: scan_en_buffer_1_55_net and u_acq.corr_dly.rd_data[31] at 19.899 25.857 um
-power      fail   pending/*               every item within its limit (stale pending row)
-ir         fail   pending/*               every item within its limit (stale pending row)
-slack      open   setup/func/SS           -18.3 ps
-slack      open   hold/func/TT            -1.9 ps
-slack      open   hold/func/FF            -10.7 ps
-slack      open   hold/shift/TT           -1.8 ps
-slack      open   hold/shift/FF           -10.7 ps
-slack      open   setup/capture/SS        -18.3 ps
-slack      open   hold/capture/TT         -1.8 ps
-slack      open   hold/capture/FF         -17.3 ps
-electrical open   slew/func/SS            23 pins over
-electrical open   slew/shift/SS           23 pins over
-electrical open   slew/capture/SS         23 pins over
-========== ====== ======================= =============================================================================
+========== ====== ========= ===============================================
+Check      Result Item      Figure
+========== ====== ========= ===============================================
+routing    fail   pending/* every item within its limit (stale pending row)
+slack      fail   pending/* every item within its limit (stale pending row)
+electrical fail   pending/* every item within its limit (stale pending row)
+========== ====== ========= ===============================================
 
 .. end generated
 
@@ -92,7 +81,7 @@ die, so the top routes nothing across the block and connects only at its pins.
 
 .. begin generated outline, written by make datasheet
 
-The outline of run 012 is given below.
+The outline of run 013 is given below.
 
 =========== ======================================
 Item        Value
@@ -102,7 +91,7 @@ Core        (2.160, 2.160) to (470.934, 95.580) um
 Orientation R0, as drawn in the LEF
 =========== ======================================
 
-The SRAMs of run 012 stand on the south edge as listed below (lower left corner).
+The SRAMs of run 013 stand on the south edge as listed below (lower left corner).
 
 ================== ================= ======= ============= ====== ========
 Instance           Macro             x (um)  Size (um)     Orient Clock
@@ -125,7 +114,7 @@ u_inv.inv_dly1     fakeram_256x64    397.764 16.72 x 42.00 MY     core_clk
 
 .. begin generated pins, written by make datasheet
 
-The signal pins of run 012 are listed below by edge, south to north on the west and east
+The signal pins of run 013 are listed below by edge, south to north on the west and east
 edges and west to east on the north edge. Each position is the centre of the pin along
 its edge, and a bus runs from bit 0. The M4 and M5 pins are 0.024 um wide and reach
 0.084 um into the die.
@@ -174,7 +163,7 @@ bumps.
 
 .. begin generated supply, written by make datasheet
 
-The supply pins of run 012 are the full-height M9 straps listed below (x of the left
+The supply pins of run 013 are the full-height M9 straps listed below (x of the left
 edge of each strap).
 
 ==== ===== ====== ========== ========== ==============
@@ -196,7 +185,7 @@ VSS  11    27.76 to 459.76, step 43.20 17.12, 23.60, 30.08
 VSS  11    6.16 to 438.16, step 43.20  68.96, 75.44, 81.92
 ==== ===== =========================== ===================
 
-Sign-off's static analysis of run 012 gave the drops below at SS (0.63 V), with 110.0 mW
+Sign-off's static analysis of run 013 gave the drops below at SS (0.63 V), with 110.2 mW
 on the workload, of which the SRAMs drew 48.3 mW.
 
 ==== =============== ======== ========= ============== =======================================
@@ -207,7 +196,7 @@ VSS  14.3            2.27     3         76             u_acq.corr_dly.u_macro (4
 ==== =============== ======== ========= ============== =======================================
 
 The block leaves 0.34 % (2.1 mV) on VDD and 0.73 % (4.6 mV) on VSS of the limit to the
-levels above it (run 012).
+levels above it (run 013).
 
 .. end generated
 
@@ -244,7 +233,7 @@ the block's clock pin given in the second table.
 
 .. begin generated clocks, written by make datasheet
 
-The skew and insertion delay of run 012 are listed below, one row for each clock root
+The skew and insertion delay of run 013 are listed below, one row for each clock root
 and corner. Insertion counts from the clock pin of the gate that passes the mode's clock
 in the controller to the latest register, and the skew is the same in every mode. The
 ring clock select is not judged.
@@ -260,21 +249,21 @@ ring_clk u_ring_mux  SS     267       32.2      \-, \-, \-
 ring_clk u_ring_mux  FF     267       24.8      \-, \-, \-
 ======== =========== ====== ========= ========= ====================================
 
-The functional timing models of run 012 give the latency from each clock pin to its
+The functional timing models of run 013 give the latency from each clock pin to its
 earliest and latest register below (rising edge, extracted parasitics, no derate).
 
 ========= ====== ============= ===========
 Clock pin Corner Earliest (ps) Latest (ps)
 ========= ====== ============= ===========
-adc_clk   SS     244.7         285.1
-core_clk  SS     306.4         380.2
-ring_clk  SS     113.0         158.1
-adc_clk   TT     192.8         225.3
-core_clk  TT     243.9         301.4
-ring_clk  TT     91.5          130.9
-adc_clk   FF     165.8         194.5
-core_clk  FF     210.7         266.6
-ring_clk  FF     80.7          117.6
+adc_clk   SS     244.6         284.9
+core_clk  SS     306.4         380.1
+ring_clk  SS     111.5         154.0
+adc_clk   TT     192.7         225.0
+core_clk  TT     244.5         302.6
+ring_clk  TT     90.2          126.9
+adc_clk   FF     165.7         194.3
+core_clk  FF     211.2         267.9
+ring_clk  FF     79.6          113.7
 ========= ====== ============= ===========
 
 .. end generated
@@ -299,7 +288,7 @@ before the next one.
 
 .. begin generated budgets, written by make datasheet
 
-The port budgets below are those of the written constraints of run 012. Each counts from
+The port budgets below are those of the written constraints of run 013. Each counts from
 the clock's arrival at one register near the middle of the port registers' arrivals (the
 reference pin of the SDC), given at SS and FF as the mean of its early and late arrival.
 The arrival counts from the ideal edge ahead of the BUFx4 driving cell that the
@@ -308,20 +297,20 @@ constraints put on every input, the clock pins included.
 ================================================================ ======= === ======== ======== ======== =============== ===============
 Ports                                                            Mode    Dir Clock    Max (ps) Min (ps) Arrival SS (ps) Arrival FF (ps)
 ================================================================ ======= === ======== ======== ======== =============== ===============
-adc_data, adc_valid                                              func    in  adc_clk  500      0        291.2           189.1
-adc_detect                                                       func    out adc_clk  450      0        291.2           189.1
-eq_block_start, eq_data, eq_valid                                func    out core_clk 360      0        369.4           244.6
-ring_in_data, ring_in_valid                                      func    in  ring_clk 2000     0        172.4           115.2
-ring_out_data, ring_out_valid                                    func    out ring_clk 2000     0        172.4           115.2
-adc_data, adc_valid                                              capture in  adc_clk  500      0        291.2           189.1
-adc_detect                                                       capture out adc_clk  450      0        291.2           189.1
-eq_block_start, eq_data, eq_valid                                capture out core_clk 360      0        369.4           244.6
-ring_in_data, ring_in_valid                                      capture in  scan_clk 2000     0        223.1           149.3
-ring_out_data, ring_out_valid                                    capture out scan_clk 2000     0        223.1           149.3
-scan_en, scan_in, test_capture_adc, test_capture_core, test_mode capture in  scan_clk 5000     0        223.1           149.3
-scan_out                                                         capture out scan_clk 5000     0        223.1           149.3
-every input                                                      shift   in  scan_clk 5000     0        365.1           242.5
-every output                                                     shift   out scan_clk 5000     0        365.1           242.5
+adc_data, adc_valid                                              func    in  adc_clk  500      0        291.1           189.0
+adc_detect                                                       func    out adc_clk  450      0        291.1           189.0
+eq_block_start, eq_data, eq_valid                                func    out core_clk 360      0        369.6           244.7
+ring_in_data, ring_in_valid                                      func    in  ring_clk 2000     0        172.9           114.5
+ring_out_data, ring_out_valid                                    func    out ring_clk 2000     0        172.9           114.5
+adc_data, adc_valid                                              capture in  adc_clk  500      0        291.1           188.9
+adc_detect                                                       capture out adc_clk  450      0        291.1           188.9
+eq_block_start, eq_data, eq_valid                                capture out core_clk 360      0        369.5           244.7
+ring_in_data, ring_in_valid                                      capture in  scan_clk 2000     0        221.9           148.6
+ring_out_data, ring_out_valid                                    capture out scan_clk 2000     0        221.9           148.6
+scan_en, scan_in, test_capture_adc, test_capture_core, test_mode capture in  scan_clk 5000     0        221.9           148.6
+scan_out                                                         capture out scan_clk 5000     0        221.9           148.6
+every input                                                      shift   in  scan_clk 5000     0        365.5           242.6
+every output                                                     shift   out scan_clk 5000     0        365.5           242.6
 ================================================================ ======= === ======== ======== ======== =============== ===============
 
 .. end generated
@@ -337,50 +326,50 @@ figures, so the chip's analysis must add its own on-chip variation to them.
 
 .. begin generated porttiming, written by make datasheet
 
-The inputs of run 012 need the setup and hold times below, each the worst bit of its
+The inputs of run 013 need the setup and hold times below, each the worst bit of its
 port.
 
 ============= ======== ====== ================= ================= ================ ================
 Port          Clock    Corner Setup, block (ps) Setup, model (ps) Hold, block (ps) Hold, model (ps)
 ============= ======== ====== ================= ================= ================ ================
-adc_data      adc_clk  SS     -76.1             -95.6             172.0            153.3
-adc_valid     adc_clk  SS     -95.3             -113.1            180.8            162.1
-ring_in_data  ring_clk SS     3.2               -7.4              105.7            95.3
-ring_in_valid ring_clk SS     -1.7              -12.2             88.1             77.4
-adc_data      adc_clk  TT     -80.8             -95.1             153.7            139.0
-adc_valid     adc_clk  TT     -90.7             -104.2            156.5            142.4
-ring_in_data  ring_clk TT     -14.5             -22.9             91.3             83.0
-ring_in_valid ring_clk TT     -16.9             -25.2             73.9             65.3
-adc_data      adc_clk  FF     -85.0             -96.8             142.7            130.6
-adc_valid     adc_clk  FF     -90.7             -102.0            142.4            130.7
-ring_in_data  ring_clk FF     -23.3             -30.5             89.0             81.7
-ring_in_valid ring_clk FF     -24.8             -32.1             70.5             63.0
+adc_data      adc_clk  SS     -76.4             -95.9             172.1            153.3
+adc_valid     adc_clk  SS     -94.5             -112.3            180.2            161.5
+ring_in_data  ring_clk SS     4.3               -6.5              95.1             85.1
+ring_in_valid ring_clk SS     3.5               -6.9              82.9             72.3
+adc_data      adc_clk  TT     -81.1             -95.4             153.8            139.1
+adc_valid     adc_clk  TT     -90.2             -103.7            156.0            141.9
+ring_in_data  ring_clk TT     -12.4             -20.6             80.5             72.4
+ring_in_valid ring_clk TT     -12.5             -20.7             69.0             60.5
+adc_data      adc_clk  FF     -85.2             -97.1             142.9            130.8
+adc_valid     adc_clk  FF     -90.3             -101.6            142.1            130.4
+ring_in_data  ring_clk FF     -20.6             -27.7             77.3             70.4
+ring_in_valid ring_clk FF     -20.6             -27.8             65.8             58.5
 ============= ======== ====== ================= ================= ================ ================
 
-The outputs of run 012 change within the clock-to-output delays below at 5 fF, the
+The outputs of run 013 change within the clock-to-output delays below at 5 fF, the
 latest and the earliest bit of each port.
 
 ============== ======== ====== ================== ================== ==================== ====================
 Port           Clock    Corner Latest, block (ps) Latest, model (ps) Earliest, block (ps) Earliest, model (ps)
 ============== ======== ====== ================== ================== ==================== ====================
-adc_detect     adc_clk  SS     449.7              428.0              380.3                419.7
-eq_block_start core_clk SS     489.8              466.2              422.3                463.7
-eq_data        core_clk SS     565.0              537.9              459.5                505.7
-eq_valid       core_clk SS     524.6              499.3              447.9                493.0
-ring_out_data  ring_clk SS     546.3              520.0              456.6                500.1
-ring_out_valid ring_clk SS     512.5              487.8              437.4                483.5
-adc_detect     adc_clk  TT     334.0              317.8              286.5                315.5
-eq_block_start core_clk TT     379.5              361.2              329.6                361.1
-eq_data        core_clk TT     425.7              405.2              350.8                385.4
-eq_valid       core_clk TT     398.9              379.6              343.8                377.6
-ring_out_data  ring_clk TT     417.0              396.9              341.2                374.2
-ring_out_valid ring_clk TT     385.5              366.9              328.7                362.7
-adc_detect     adc_clk  FF     271.9              258.7              235.0                258.6
-eq_block_start core_clk FF     322.6              307.0              279.8                306.2
-eq_data        core_clk FF     358.6              341.3              293.0                321.7
-eq_valid       core_clk FF     333.3              317.1              288.7                316.7
-ring_out_data  ring_clk FF     343.3              326.7              276.5                303.1
-ring_out_valid ring_clk FF     314.9              299.7              266.1                293.4
+adc_detect     adc_clk  SS     449.9              428.2              380.5                419.9
+eq_block_start core_clk SS     492.1              468.4              424.5                466.0
+eq_data        core_clk SS     565.0              537.9              459.7                505.9
+eq_valid       core_clk SS     522.7              497.5              445.5                491.2
+ring_out_data  ring_clk SS     547.6              521.2              446.5                489.9
+ring_out_valid ring_clk SS     523.4              498.2              447.8                494.8
+adc_detect     adc_clk  TT     334.2              318.0              286.6                315.6
+eq_block_start core_clk TT     380.9              362.5              330.8                362.3
+eq_data        core_clk TT     426.8              406.2              351.0                385.5
+eq_valid       core_clk TT     397.7              378.5              342.4                376.6
+ring_out_data  ring_clk TT     419.9              399.7              333.3                366.1
+ring_out_valid ring_clk TT     397.5              378.4              338.1                372.9
+adc_detect     adc_clk  FF     272.0              258.8              235.1                258.7
+eq_block_start core_clk FF     323.4              307.7              280.7                307.0
+eq_data        core_clk FF     359.7              342.4              293.2                321.8
+eq_valid       core_clk FF     332.3              316.2              287.7                316.0
+ring_out_data  ring_clk FF     346.5              329.7              269.5                295.9
+ring_out_valid ring_clk FF     326.2              310.4              274.8                302.8
 ============== ======== ====== ================== ================== ==================== ====================
 
 .. end generated
@@ -454,7 +443,7 @@ from one clock tree to the next, clocked by the tree of the flop before it.
 
 .. begin generated chains, written by make datasheet
 
-The chains of run 012 are listed below (28,903 scan flops, lengths 1,806 to 1,807). A
+The chains of run 013 are listed below (28,903 scan flops, lengths 1,806 to 1,807). A
 chain marked inverted returns the complement of what was shifted in.
 
 ===== =========== ============ ===== ========================= ======= ========
@@ -478,7 +467,7 @@ Chain Input       Output       Flops Clocks, in order          Lockups Inverted
 15    scan_in[15] scan_out[15] 1807  core_clk                  0       yes
 ===== =========== ============ ===== ========================= ======= ========
 
-The lockup latches of run 012 are listed below.
+The lockup latches of run 013 are listed below.
 
 =============== ===== ========== ==================================== =======================================================================
 Latch           Chain Clocked by After                                Before, clocked by
@@ -489,7 +478,7 @@ scan_lockup_3_1 3     ring_clk   u_ring.u_core_cross.xfer_data[9]_reg u_chanest.
 
 .. end generated
 
-The shift simulation of the routed netlist of run 012 (``make scan-sim``) returned
+The shift simulation of the routed netlist of run 013 (``make scan-sim``) returned
 every chain's pattern at its length and polarity. Capture was not simulated, and the
 simulation has no cell delays, so the shift paths' hold and the lockup latches rest
 on the shift-mode timing analysis.
@@ -537,7 +526,7 @@ scaling to the corner's supply.
 
 .. begin generated srams, written by make datasheet
 
-The SRAM figures are listed below. Sign-off's power of run 012 is each instance's on the
+The SRAM figures are listed below. Sign-off's power of run 013 is each instance's on the
 workload at SS. The energies and leakage are those of the macro's Liberty view, whose
 clock energy has no read or write condition, so a read and a write cost the same clock
 energy and a write adds the toggle energy of each data bit that changes. Clocked every
@@ -609,20 +598,20 @@ unconstrained and no ``ring_clk`` path group, with the same worst slacks.
 .. begin generated readback, written by make datasheet
 
 Each mode's written constraints, read into a fresh OpenSTA with the netlist and SPEF of
-run 012, gave the worst slacks below against the flow's own session.
+run 013, gave the worst slacks below against the flow's own session.
 
 ======= ========= ========= ============== =========== =======================
 Mode    Check     Flow (ps) Read-back (ps) Path groups Unconstrained endpoints
 ======= ========= ========= ============== =========== =======================
-func    setup, SS -18.308   -18.308        4           0
-func    hold, FF  -10.703   -10.703        3           0
-shift   setup, SS 377.082   377.082        4           0
-shift   hold, FF  -10.656   -10.656        3           0
-capture setup, SS -18.308   -18.308        4           0
-capture hold, FF  -17.483   -17.483        3           0
+func    setup, SS 25.289    25.289         4           0
+func    hold, FF  1.230     1.230          3           0
+shift   setup, SS 377.272   377.272        4           0
+shift   hold, FF  1.230     1.230          3           0
+capture setup, SS 25.289    25.289         4           0
+capture hold, FF  1.230     1.230          3           0
 ======= ========= ========= ============== =========== =======================
 
-Each corner's timing model of run 012, read into OpenSTA in a wrapper, reproduced the
+Each corner's timing model of run 013, read into OpenSTA in a wrapper, reproduced the
 block timed without derates within the figure of the third column at every port. Against
 the block's own derated analysis the model gains the slack in the other columns, the
 most at any port of each kind, which is the difference to allow for.
@@ -630,12 +619,12 @@ most at any port of each kind, which is the difference to allow for.
 ====== ===== ==================== ================ =============== ================= ================
 Corner Ports Without derates (ps) Input setup (ps) Input hold (ps) Output setup (ps) Output hold (ps)
 ====== ===== ==================== ================ =============== ================= ================
-SS     110   0.32                 19.5             18.7            27.2              46.2
-TT     110   0.32                 14.3             14.7            20.5              34.5
-FF     110   0.33                 11.9             12.1            17.3              28.7
+SS     110   0.32                 19.6             18.8            27.2              46.9
+TT     110   0.32                 14.3             14.7            20.6              34.8
+FF     110   0.33                 11.9             12.1            17.4              28.7
 ====== ===== ==================== ================ =============== ================= ================
 
-The abstract of run 012 read back as below.
+The abstract of run 013 read back as below.
 
 ============ ========================================================================================
 Item         Result
@@ -666,11 +655,11 @@ the views, their read-back and this datasheet are written again as follows:
 11. Known limits
 ================
 
-The limits known at run 012 are listed below.
+The limits known at run 013 are listed below.
 
-* The block is not signed off (section 1). Its timing ECO met setup and hold in every
-  mode in OpenROAD with extracted parasitics before its re-route, but the views carry
-  the database before the ECO.
+* The block is not signed off yet (section 1). Sign-off's run on this database
+  failed only on pending rows that had nothing left under them, and a run with the
+  corrected pending list has not been made.
 * The transform datapath is 8 bits wide. The equalizer's error vector magnitude is
   then about -15 dB on a flat channel and -11 dB on the bench's multipath channel at
   25 dB SNR (fde specification, section 7.1), which serves pi/2-BPSK and QPSK but
@@ -683,4 +672,5 @@ The limits known at run 012 are listed below.
 * The kit's clock gate Liberty files must be read without their ``when`` conditions
   (section 10.1).
 * The skew and insertion figures rest on estimated clock wires (section 5).
-* The clock controllers and the scan chains were simulated without cell delays.
+* The scan chains were simulated without cell delays. The clock controllers were
+  simulated with the routed block's SDF delays at SS and FF (``make occ-sdf``).

@@ -9,23 +9,16 @@ forward transform, a per-bin MMSE multiply and an inverse transform. The residua
 phase is tracked from the guard intervals, and two equalized chips per `core_clk`
 cycle (1.125 GHz) leave at the east edge.
 
-![placed block, cells coloured by unit](runs/placement.png)
+![routed block, cells coloured by unit](runs/013_units.png)
 
-The picture shows the legalized placement of the frozen RTL after setup repair
-(run 009), west to east: correlator and detector (red), front end (orange),
-estimator (blue), forward transform (dark green), MMSE and bin multiply (light
-green), inverse transform (purple) and tracker (lilac), with the nine SRAMs (black)
-on the south edge.
-
-`make layout-picture` draws the final database in the same unit colours, 1200
-pixels wide (`6_final_units.png` in the build folder). It adds the clock trees:
-the trunk nets as dark lines, the leaf nets as a light shade over the registers,
-and every clock buffer, clock gate and root switch in magenta. The SRAMs are grey
-with a black outline, and fill and tap cells are left out. A database without
-routing has its clock nets drawn from the global route guides, or as lines from
-driver to sinks (a bounding box above 64 sinks) when it has no guides either.
-The strip under the die holds one colour box an entry, without names, in the
-order of the following table.
+The picture shows the final routed block of run 013 (`make layout-picture`), west
+to east: correlator and detector (red), front end (orange), estimator (blue),
+forward transform (dark green), MMSE and bin multiply (light and mid green),
+inverse transform (purple) and tracker (lilac), with the nine SRAMs (grey, black
+outline) on the south edge. The clock trees are drawn over the cells: trunk wires
+dark, leaf wires as a light shade over the registers, and every clock buffer,
+clock gate and root switch in magenta. Fill and tap cells are left out. The strip
+under the die holds one colour box an entry, in the order of the following table.
 
 | Box | Colour | Cells |
 |---|---|---|
@@ -47,56 +40,124 @@ order of the following table.
 | 16 | `#ff00ff` magenta | clock buffer, inverter, clock gate or root switch |
 | 17 | `#141414` near black | clock trunk wire |
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, and the review cases are in `doc/design_review.rst`.
+The specification is the design plan (`doc/plan.rst`), the ports and registers are
+in the interface document (`doc/interface.rst`), the review cases in the design
+review (`doc/design_review.rst`), and what chip integration needs in the
+integration datasheet (`doc/integration.rst`).
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit 7432b26 with two later
-changes whose reasons stand in `doc/plan.rst` section 7.2 (294d3e4, 41e3d21), and the
-outline is fixed at 473.094 x 97.740 um (core 468.774 x 93.420 um, die_area_um2
-46,240.2).
+The block is not signed off yet. The RTL is frozen at commit 7432b26 with two later
+changes whose reasons stand in the design plan, section 7.2 (294d3e4, 41e3d21), and
+the outline is fixed at 473.094 x 97.740 um (core 468.774 x 93.420 um, 46,240.2 um2
+of die).
 
-Run 012 (`runs/012_mode_repair.rst`) took the frozen RTL through the flow of
-commit 891aa63: synthesis that keeps the RTL's register names, the tree stage that
-hangs every SRAM clock on an ungated leaf, and mode repair (shift, capture and func
-constraints in turn) before global routing. It routed with no violation. The timing
-ECO stage then repaired the routed block in every mode (OpenROAD, extracted), but its
-re-route had not ended when the pass stopped, so the final database, the GDS and
-one sign-off run with every check took the routed database before its ECO.
+The figures below come from run 013 (its record is in `runs/`), a build from synthesis
+to GDS in an empty build folder with the flow of commits 1f3ce01 and d0bb353. The
+flow of this commit holds the same stage files up to the timing ECO, and its
+routing check copies the routed block unchanged, so it rebuilds the same final
+database; the later commits changed the routing check, scripts and documents only.
+The timing ECO found every mode met on the routed block and kept it, and the
+routing check found only markers at its checker's tile edges and kept it too, so
+the final database is the detailed router's. One run of the sign-off command with every check
+(`signoff run signoff/fde.toml --record`) judged that database and GDS. Every check
+that judges the design passed: setup and hold in func, shift and capture at SS, TT
+and FF, slew and capacitance, placement, grid, DRC, LVS, power, IR drop and the
+logic checks, and the routing check found no marker (run 012's M3 corner spacing
+marker did not recur). Its verdict (SIGNOFF FAIL, 24 passed) nevertheless came
+from two things outside the design:
 
-The figures below come from the run named in each row; run 012's come from commit
-891aa63, run 011's from the commits that its record names.
+- The pending list still held run 012's rows for slack, electrical and routing, and
+  the command fails a check whose pending row has nothing under it. All three rows
+  are now removed, and the pending list holds no fde row.
+- The run stood in a build folder without the locked limits beside the project, so
+  its lock check had nothing to compare (N/A). CI compares them on every landing.
+
+A second run of the sign-off command on the same database, with the pending list as
+it now stands and the locked limits beside the project, is what remains for SIGNOFF
+PASS, and then `signoff run signoff/fde.toml --release` for release 1.0. Neither has
+been run, and no release has been made.
+
+
+## Targets
+
+Every figure below comes from run 013 unless its row names another. The sign-off
+rows are from its run of the sign-off command, the others from the project's own
+scripts on its final database.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Block interval, full rate | 256 cycles | 256 | sign-off bench, run 012 |
-| Detect latency | 14 adc_clk cycles | 10 | sign-off bench, run 012 |
-| Bench runs | all pass | 18 of 18 | sign-off bench, run 012 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants, run 012 |
-| Coverage | 90 % lines and branches | pass, 3 of 3 items | sign-off coverage, run 012 |
-| Synthesized cells | 150,000 | 104,310 (W = 8) | run 012 |
-| Placed cells | about 50,000 | 118,028 after tree repair, 113,945 standard cells in the final database | run 012 |
-| Starting utilization | 54 % | 53.86 % (placed 54.15 %) | `make figures`, CI run of e6eb83b |
-| Scan chains | 16, within 5 % | 16, 1,806 to 1,807 flops (0.06 %) | run 012 |
-| SLVT share | 32 % | 3.00 % | run 012, `make figures` |
-| Global routing overflow | 0 | 0 (601 mm) | run 012 |
-| Detailed routing violations | 0 | 0 after 5 iterations (405 mm) | run 012 |
-| Skew per fast domain, routed | 80 ps | core 53.6 ps (SS), 52.3 ps (FF); adc 29.1 ps (SS), 20.1 ps (FF) | run 012, `make clock-figures` |
-| Insertion per controller, routed | 420 ps | core 362 to 366 ps (SS), 259 to 262 ps (FF); adc 265 to 270 ps (SS), 174 to 178 ps (FF) | run 012 |
-| Setup and hold, before the ECO | 0 ps | setup -18.3 ps (SS, func and capture); hold -10.7 ps (FF, func and shift), -17.3 ps (FF, capture), -1.9 ps (TT) | run 012, sign-off slack |
-| Setup and hold after the ECO's repairs, before its re-route | 0 ps | setup +0.7 ps (SS), hold +5.0 ps (FF), every mode | run 012, OpenROAD |
-| Slew, before the ECO | 320 ps | 23 pins over at SS, worst 333.6 ps (run 011: 76, worst 540 ps) | run 012, sign-off electrical |
-| Static IR drop per rail | 3 % | VDD 2.66 %, VSS 2.27 % | run 012, sign-off ir |
-| Power on the workload | judged | 0.110 W at SS | run 012, sign-off power |
-| Logic (gatesim, equiv, rtl, structure, crossings, size) | pass | pass, every check | run 012, sign-off |
-| Layout (placement, macros, grid, routing, DRC, LVS) and timing set-up (corners, parasitics, clocks, SDC, constraints, exceptions) | pass | placement, macros, grid, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions pass; routing fails on one M3 corner spacing marker | run 012, sign-off |
-| Shift simulation, routed netlist | 16 chains | 16 pass, both bad cases rejected | run 012, `make scan-sim` |
+| Block interval, full rate | 256 cycles | 256 | sign-off bench |
+| Detect latency | 14 adc_clk cycles | 10 | sign-off bench |
+| Bench runs | all pass | 18 of 18, and 24 of 24 on the netlists | sign-off bench, gatesim |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90 % lines and branches | pass, 3 of 3 items | sign-off coverage |
+| Synthesized cells | 150,000 | 104,310 (W = 8) | sign-off size |
+| Placed cells | about 50,000 (estimate) | 115,348 standard cells, 28,954 of them registers | `make figures` |
+| Starting utilization | 54 % | 53.85 % (57.83 % routed, without fill) | `make fpcheck` |
+| Scan chains | 16, within 5 % | 16, 1,806 to 1,807 flops (0.06 %), 2 lockup latches | `make fpcheck`, `make scan-sim` |
+| SLVT share | 32 % | 3.43 % | `make figures` |
+| Global routing overflow | 0 | 0 (603 mm after the global route repair) | flow |
+| Detailed routing violations | 0 | 0 after 5 iterations (406 mm, 1,036,302 vias) | flow |
+| Setup and hold, func, shift, capture at SS, TT and FF | 0 ps | every item passes; flow's own figures setup +25.3 ps (SS), hold +1.2 ps (FF) | sign-off slack, flow |
+| Slew and capacitance | Liberty and SDC limits | every item passes (run 012: 23 pins over 320 ps) | sign-off electrical |
+| Skew per fast domain | 80 ps | core 53.6 ps (SS), 52.3 ps (FF); adc 29.1 ps (SS), 20.1 ps (FF) | `make clock-figures` |
+| Insertion per controller | 420 ps | core 362.4 to 366.3 ps (SS), 259.3 to 262.0 ps (FF); adc 265.3 to 269.9 ps (SS), 174.3 to 177.5 ps (FF) | `make clock-figures` |
+| Static IR drop per rail | 3 % | pass, both rails | sign-off ir |
+| Power on the workload | judged | 110.15 mW at SS | sign-off power |
+| Logic (gatesim, equiv, rtl, structure, crossings, size) | pass | pass, every check | sign-off |
+| Layout and timing set-up (placement, macros, grid, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions, goals) | pass | every check passes | sign-off |
+| Routing | no marker, no open or short | every item passes | sign-off routing |
+| Shift simulation, routed netlist | 16 chains | 16 pass, both bad cases rejected | `make scan-sim` |
+| Controller pulses with delays | 2 per capture, no phase under 400 ps | 2 per capture; shortest phase 406.2 ps (core leaf, SS), 433.3 ps (FF) | `make occ-sdf` |
+| Views read back | within 1 ps | every view passes; SDC slack equal to the flow's, timing models within 0.33 ps | `make views-check` |
 
-The transform width is 8 bits, the allowed width nearest the cell-count target
-(run 002). At W = 8 the equalizer serves pi/2-BPSK and QPSK; its error vector
-magnitude on the bench's multipath channel is about -11 dB, which is too high for
-16-QAM.
+The specification estimated about 50,000 placed cells. The measured count is
+115,348, and the planned size is corrected to it: the block holds 28,954 registers,
+which set its size, and the register count by unit is listed below from the same
+database (`make figures`). The transform width is 8 bits, the smallest the
+specification allows and the nearest to the estimate (run 002); at W = 8 the
+equalizer serves pi/2-BPSK and QPSK, and its error vector magnitude on the bench's
+multipath channel is about -11 dB, too high for 16-QAM.
+
+| Unit | Cells | Registers |
+|---|---|---|
+| forward transform (`u_fwd`) | 17,517 | 5,500 |
+| inverse transform (`u_inv`) | 16,149 | 5,465 |
+| channel estimator (`u_chanest`) | 10,303 | 4,518 |
+| correlator and detector (`u_acq`) | 14,737 | 3,109 |
+| bin multiply (`u_binmul`) | 11,866 | 2,338 |
+| front end (`u_frontend`) | 7,459 | 2,185 |
+| MMSE (`u_mmse`) | 12,398 | 2,065 |
+| tracker (`u_tracker`) | 8,032 | 1,856 |
+| clock-domain FIFO (`u_fifo`) | 1,229 | 818 |
+| register ring node (`u_ring`) | 1,671 | 434 |
+| regroup (`u_regroup`) | 1,135 | 278 |
+| block buffer (`u_blkbuf`) | 997 | 259 |
+| sequencer (`u_seq`) | 388 | 95 |
+| controllers, resets, ring mux | 133 | 32 |
+| tree, repair and scan cells without a unit | 11,334 | 2 |
+
+
+## Hand-off views
+
+`make views` writes the views for chip integration from the final database into
+`build/fde/views/`, and `make signoff` builds them too. None of them is committed.
+
+| View | File | Read back by |
+|---|---|---|
+| layout | `fde.gds` | the sign-off command's DRC and LVS |
+| abstract | `fde.lef` | OpenROAD beside the final database: size, pins, obstructions |
+| netlist | `fde.v` | OpenSTA, with the SPEF and each mode's SDC |
+| parasitics | `fde_ss.spef`, `fde_tt.spef`, `fde_ff.spef` | OpenSTA |
+| constraints | `fde_func.sdc`, `fde_shift.sdc`, `fde_capture.sdc` | a fresh OpenSTA session: every object matched, worst slack within 1 ps of the flow's |
+| timing models | `fde_ss.lib`, `fde_tt.lib`, `fde_ff.lib` | OpenSTA: port timing against the block's own analysis |
+
+`make views-check` reads every view back and fails on a difference beyond its
+bound, and `make views-check-bad` shows that each read-back rejects a view with one
+planted fault. `make datasheet DATASHEET_RUN=NNN` writes the generated tables of the
+integration datasheet again from a run's final database, read-back, clock figures
+and sign-off output.
 
 ## Use
 
@@ -107,43 +168,50 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, early sign-off |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
 | `make unit-mutants` | unit benches on mutated copies of the RTL, each of which must fail |
-| `make occ` | clock controller simulations, with their bad cases |
+| `make occ` | clock controller simulations without delays, with their bad cases |
+| `make occ-sdf` | clock controller simulations of the final netlist with SDF delays at SS and FF, with their bad cases |
 | `make reset-sim` | four-state reset simulation |
 | `make scan-sim` | shift simulation through all 16 chains of the chained netlist |
+| `make scan-case` | every scan flop's SE at 1 under the shift constraints and at 0 under capture (`scan-case-bad`: its bad case) |
 | `make place` | flow through detailed placement with timing repair |
-| `make gds` | flow on to the clock trees, routing, the final database and the GDS |
+| `make gds` | flow on to the clock trees, mode repair, routing, timing ECO, routing check, the final database and the GDS |
 | `make layout-picture` | PNG of the final database by unit, with the SRAMs and the clock trees |
 | `make clock-figures` | skew and insertion through each controller, every mode, SS and FF |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | everything to GDS and the views, then `signoff run --record` and the project's own checks |
+| `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
+| `make signoff` | everything to GDS, then `signoff run --record` beside the views, their read-back and the project's own checks |
 
 ## Open items
 
 The misses of the sign-off command stand in `signoff/pending`, each with its figure
-and run. The main ones:
+and run. The open items are:
 
-- The timing ECO of run 012 (`flow/eco.tcl`, stage `5_2_eco`) met setup and hold in
-  every mode at SS and FF in OpenROAD with extracted parasitics and left no slew
-  violation, but its re-route of 694 nets had not ended when the pass stopped (the
-  detailed router sweeps the whole block in each iteration, about 30 minutes for
-  the first). The sign-off run judged the routed database before the ECO, so
-  setup misses by 18.3 ps and hold by up to 17.3 ps, and 23 pins by up to 13.6 ps
-  of slew, which the ECO's repairs met before its re-route.
-- Sign-off's routing check finds one M3 corner spacing marker (run 012) that the
-  detailed router did not report.
-- The cell count is about twice the 50,000 of the plan even at W = 8.
+- SIGNOFF PASS: a run of the sign-off command on run 013's database with the
+  pending list as it now stands, then `signoff run signoff/fde.toml --release` on
+  the same build for release 1.0 (section Status).
+- A clean `make signoff` took about 4.7 hours to GDS in run 013 (detailed routing
+  125 minutes, the global route repair 33, the mode repair 30, the setup repair 27),
+  and its sign-off run about 70 minutes beside the views and own checks, so it does
+  not yet fit the five hours aimed at. In run 013 the views and own checks were
+  started by hand beside the command, since the sub-makes of `make signoff` do not
+  inherit make's `-o` and began to rebuild the flow in the second build folder.
+- The global route repair's functional setup repair took hold at FF from 12.0 to
+  5.6 ps, under the stage's 12 ps margin; the routed block still met hold
+  (+1.2 ps at FF in OpenROAD), and sign-off passed it.
+- The ECO's threshold voltage swaps and its re-route did not run in run 013, since
+  nothing needed repair. A re-route on the routed block still redoes pin access for
+  every instance and sweeps the whole die (Implementation flow, section 8.8).
+- The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
   section 5.2).
-- The clock controllers and the scan chains are checked by the project's own
-  simulations without cell delays; the power check's activity also comes from a run
-  without cell delays.
-- `make views` has run on a routed database only through `make -o` (run 012, the
-  database before the ECO); its views were not compared with anything.
-- `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files
-  at both corners.
+- The power check's activity comes from a simulation without cell delays, so glitch
+  power is left out, and every figure that rests on the SRAMs' typical-only timing
+  and power views is an estimate.
+- `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files.
