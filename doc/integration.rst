@@ -18,26 +18,22 @@ and ``scan_clk`` (100 MHz) shifts its 16 scan chains. Its function is specified 
 the fde specification (fde: single-carrier synchronizer and equalizer) and its ports
 and registers in the fde interface.
 
-The block is not signed off yet. Every view and every figure below comes from run
-013, whose final database is the routed block, which the timing ECO and the routing
-check kept unchanged. On it the sign-off command passed setup and hold in every mode
-at SS, TT and FF, the electrical limits, DRC, LVS, power and IR drop, but its verdict
-was not a pass (see the table below and the README). Each generated table names the
-run that made it, and ``make datasheet`` writes them again from a later database
-(section 10.3).
+The block is signed off, release 1.0. Every view and every figure below comes from
+run 013, whose final database is the routed block, which the timing ECO and the
+routing check kept unchanged. The release run of the sign-off command
+(``signoff run signoff/fde.toml --release``) judged that database and gave SIGNOFF
+PASS, with setup and hold in every mode at SS, TT and FF, the electrical limits, DRC,
+LVS, power and IR drop among its checks (see below and the README). Each generated
+table names the run that made it, and ``make datasheet`` writes them again from a
+later database (section 10.3).
 
 .. begin generated status, written by make datasheet
 
-The sign-off run of run 013 judged the database that these views were written from and
-gave SIGNOFF FAIL. The items that did not pass are listed below.
+The release run of the sign-off command on run 013 judged the database that these views
+were written from and gave SIGNOFF PASS.
 
-========== ====== ========= ===============================================
-Check      Result Item      Figure
-========== ====== ========= ===============================================
-routing    fail   pending/* every item within its limit (stale pending row)
-slack      fail   pending/* every item within its limit (stale pending row)
-electrical fail   pending/* every item within its limit (stale pending row)
-========== ====== ========= ===============================================
+Every item of its 29 checks passed. Not applicable: antenna, faults, frozen, levels,
+rebuilt.
 
 .. end generated
 
@@ -657,9 +653,6 @@ the views, their read-back and this datasheet are written again as follows:
 
 The limits known at run 013 are listed below.
 
-* The block is not signed off yet (section 1). Sign-off's run on this database
-  failed only on pending rows that had nothing left under them, and a run with the
-  corrected pending list has not been made.
 * The transform datapath is 8 bits wide. The equalizer's error vector magnitude is
   then about -15 dB on a flat channel and -11 dB on the bench's multipath channel at
   25 dB SNR (fde specification, section 7.1), which serves pi/2-BPSK and QPSK but

@@ -64,9 +64,15 @@ def status(context):
             if item["name"] == "pending/*" and text.startswith("nothing fails under the pending row"):
                 text = "every item within its limit (stale pending row)"
             rows.append([name, check["status"], item["name"], text.split(", ")[0][:90]])
-    lines = [f"The sign-off run of run {context['run']} judged the database that these views were written "
-             f"from and gave SIGNOFF {report['verdict']}. The items that did not pass are listed below.", ""]
-    return lines + table(["Check", "Result", "Item", "Figure"], rows)
+    kind = "release run" if report.get("release") else "sign-off run"
+    lines = [f"The {kind} of the sign-off command on run {context['run']} judged the database that these "
+             f"views were written from and gave SIGNOFF {report['verdict']}."]
+    if not rows:
+        passed = sum(1 for check in report["checks"].values() if check["status"] == "pass")
+        skipped = sorted(name for name, check in report["checks"].items() if check["status"] == "n/a")
+        return lines[:1] + ["", f"Every item of its {passed} checks passed. Not applicable: {', '.join(skipped)}."]
+    lines[0] += " The items that did not pass are listed below."
+    return lines + [""] + table(["Check", "Result", "Item", "Figure"], rows)
 
 
 def outline(context):

@@ -691,6 +691,30 @@ and a violation left after iteration 16 starts a full rip-up. Run 012's ECO re-r
 therefore swaps threshold voltages first and the global route repair leaves it little
 to do, so that routing is restored only where a buffer cannot be avoided.
 
+A trial measured the repair branch on run 013's routed block, which met every mode.
+The stage ran at 3 threads beside another build, with its margins raised to 35 ps for
+setup and 4 ps for hold on the command line (the flow keeps 0 and 0). The figure
+sessions took 10 minutes. Shift took 1 hold swap and 7 hold buffers (14 nets without
+wires), capture 377 setup swaps (no net changed) and func nothing, in 8, 10 and 10
+minutes with their extractions. The routing session then had 14 nets to route. Its
+pin access ran for every instance (856 unique instance patterns) and took 39.6
+minutes, and its first iteration swept the die tile by tile: 10, 20 and 30 % after
+12.7, 23.0 and 31.6 minutes, at 19.4 GB and rising. The trial was stopped there,
+since its memory would have met the other build's detailed route. By this rate the
+re-route of a handful of nets costs about 40 minutes of pin access and about 100
+minutes for the first iteration at 3 threads, which is why the ECO restores routing
+only where a buffer cannot be avoided, and why a swap-only repair, which leaves every
+net wired, skips the routers.
+
+The same trial showed a fault of the repair sessions. In func, ``repair_design``
+changed no cell, yet the worst hold slack at FF read -10.7 ps before it and +4.1 ps
+after it (SS 26.0 and 26.8 ps). The session's parasitics are therefore no longer the
+extracted ones after ``repair_design``, so the swaps and repairs that follow it work
+on other figures than the ones that decided to repair. The stage's decision to keep
+its input rests on the figure sessions, which run no repair and are not affected, and
+no run so far has used the repair branch on a routed block. The cause in OpenROAD was
+not traced, and the branch is not changed yet.
+
 The stages' settings are listed below.
 
 ====================== ============ ============ ========== ===============================
