@@ -47,43 +47,39 @@ integration datasheet (`doc/integration.rst`).
 
 ## Status
 
-The block is not signed off yet. The RTL is frozen at commit 7432b26 with two later
-changes whose reasons stand in the design plan, section 7.2 (294d3e4, 41e3d21), and
-the outline is fixed at 473.094 x 97.740 um (core 468.774 x 93.420 um, 46,240.2 um2
-of die).
+The block is signed off as release 1.0. The release run of the sign-off command
+(`signoff run signoff/fde.toml --release`, which allows no open item) on commit
+50904d6 judged the final database and GDS of run 013 and gave SIGNOFF PASS: 29
+checks passed and none failed, and frozen, antenna, rebuilt, levels and faults had
+nothing to judge (record in `runs/014_release.rst`). Setup and hold passed in func,
+shift and capture at SS, TT and FF, with slew and capacitance, placement, grid, DRC,
+LVS, routing, power, IR drop, the clock, constraint and exception checks, the bench,
+mutants, coverage and the logic checks. The pending list holds no fde row. The figures of this README come from commit
+50904d6 and runs 013 and 014.
 
-The figures below come from run 013 (its record is in `runs/`), a build from synthesis
-to GDS in an empty build folder with the flow of commits 1f3ce01 and d0bb353. The
-flow of this commit holds the same stage files up to the timing ECO, and its
-routing check copies the routed block unchanged, so it rebuilds the same final
-database; the later commits changed the routing check, scripts and documents only.
-The timing ECO found every mode met on the routed block and kept it, and the
-routing check found only markers at its checker's tile edges and kept it too, so
-the final database is the detailed router's. One run of the sign-off command with every check
-(`signoff run signoff/fde.toml --record`) judged that database and GDS. Every check
-that judges the design passed: setup and hold in func, shift and capture at SS, TT
-and FF, slew and capacitance, placement, grid, DRC, LVS, power, IR drop and the
-logic checks, and the routing check found no marker (run 012's M3 corner spacing
-marker did not recur). Its verdict (SIGNOFF FAIL, 24 passed) nevertheless came
-from two things outside the design:
+The RTL is frozen at commit 7432b26 with two later changes whose reasons stand in the
+design plan, section 7.2 (294d3e4, 41e3d21), and the outline is fixed at 473.094 x
+97.740 um (core 468.774 x 93.420 um, 46,240.2 um2 of die).
 
-- The pending list still held run 012's rows for slack, electrical and routing, and
-  the command fails a check whose pending row has nothing under it. All three rows
-  are now removed, and the pending list holds no fde row.
-- The run stood in a build folder without the locked limits beside the project, so
-  its lock check had nothing to compare (N/A). CI compares them on every landing.
-
-A second run of the sign-off command on the same database, with the pending list as
-it now stands and the locked limits beside the project, is what remains for SIGNOFF
-PASS, and then `signoff run signoff/fde.toml --release` for release 1.0. Neither has
-been run, and no release has been made.
-
+Run 013 built that database from synthesis to GDS in an empty build folder with the
+flow of commits 1f3ce01 and d0bb353, whose stage files up to the timing ECO are those
+of this commit; the timing ECO and the routing check kept the routed block unchanged.
+Run 014 then ran `make signoff NUM_THREADS=12` on a fresh checkout of commit 50904d6
+in an empty build folder. Every stage database from synthesis to the final one equals
+run 013's byte for byte (the GDS apart from its header dates), and the build took 4.6
+hours to GDS. Its sign-off run (`signoff run signoff/fde.toml --record`) on that build
+gave SIGNOFF PASS (28 passed, none failed; it wrote the same figures to
+`runs/signoff.csv`), and the views, their read-back and the project's own checks beside it
+passed with run 013's figures (`runs/014_release.rst`). The release run above judged
+run 013's build folder, whose final database and netlist have the same SHA-256 sums as
+run 014's.
 
 ## Targets
 
-Every figure below comes from run 013 unless its row names another. The sign-off
-rows are from its run of the sign-off command, the others from the project's own
-scripts on its final database.
+Every figure below comes from run 013's final database unless its row names
+another. The sign-off rows are from the release run of the sign-off command on that
+database (`runs/014_release.rst`), the others from the project's own scripts on it
+(`runs/013_closure.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -189,24 +185,24 @@ pytest where they are missing.
 
 ## Open items
 
-The misses of the sign-off command stand in `signoff/pending`, each with its figure
-and run. The open items are:
+The pending list of the sign-off command holds no fde row. The open items are:
 
-- SIGNOFF PASS: a run of the sign-off command on run 013's database with the
-  pending list as it now stands, then `signoff run signoff/fde.toml --release` on
-  the same build for release 1.0 (section Status).
-- A clean `make signoff` took about 4.7 hours to GDS in run 013 (detailed routing
-  125 minutes, the global route repair 33, the mode repair 30, the setup repair 27),
-  and its sign-off run about 70 minutes beside the views and own checks, so it does
-  not yet fit the five hours aimed at. In run 013 the views and own checks were
-  started by hand beside the command, since the sub-makes of `make signoff` do not
-  inherit make's `-o` and began to rebuild the flow in the second build folder.
+- A clean `make signoff` took 5.8 hours in run 014 (4.6 hours to GDS, with detailed
+  routing 119 minutes, the global route repair 34, the mode repair 30 and the setup
+  repair 29, then the sign-off run 69 minutes beside the views and own checks), beside
+  a release run and an ECO trial on the same machine. It fits a working session when
+  started at its beginning, but not the five hours aimed at.
 - The global route repair's functional setup repair took hold at FF from 12.0 to
   5.6 ps, under the stage's 12 ps margin; the routed block still met hold
   (+1.2 ps at FF in OpenROAD), and sign-off passed it.
-- The ECO's threshold voltage swaps and its re-route did not run in run 013, since
-  nothing needed repair. A re-route on the routed block still redoes pin access for
-  every instance and sweeps the whole die (Implementation flow, section 8.8).
+- The timing ECO's repair branch has not served a run. A trial on run 013's routed
+  block with raised margins (Implementation flow, section 8.8) measured its cost: for
+  14 changed nets the re-route redid pin access for every instance (39.6 minutes at
+  3 threads) and swept the whole die in its first iteration (30 % after 31.6 minutes,
+  19.4 GB; stopped there). The trial also showed that after `repair_design` the
+  repair session no longer times on the extracted parasitics (FF hold -10.7 ps before
+  it, +4.1 ps after it, no cell changed); the stage's decision to keep its input is
+  not affected. Neither is fixed.
 - The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
