@@ -78,7 +78,7 @@ has no LVS deck; equivalence is checked with the test inputs at 0.
 
 A fresh checkout of commit 50904d6 ran ``make signoff NUM_THREADS=12`` in an empty
 build folder. The stage minutes below are those that ``flow/stage.py`` printed; the
-release run (4 cores) and the trial of section 3 (3 cores) shared the machine with
+release run (4 cores) and the trial of section 3 (3 cores) ran on the same machine beside
 it, so they are not the flow's figures on an idle machine.
 
 ========================== ======= ======= ==========================================
@@ -199,6 +199,6 @@ branch is not changed yet, and its cause in OpenROAD was not traced.
 * The ECO trial was stopped in its first routing iteration, so the whole cost of a
   re-route and the router's final violation count after an ECO are extrapolated, not
   measured. The parasitics fault that it found is not fixed.
-* The stage minutes were taken on a shared machine (section 2).
+* The stage minutes were taken with other runs on the machine (section 2).
 * The power check's activity comes from a simulation without cell delays, and the
   SRAM figures rest on typical-only views, so they are estimates.
