@@ -211,10 +211,12 @@ figures: $(CHECKED)
 
 # The shift mode removes the scan flops' D checks, and capture times D as the
 # functional input. Each holds only while every scan flop's SE is constant.
+SCAN_CASE_DIR ?= $(BUILD)/scan_case
+
 scan-case: $(CHECKED) $(LIBS_SS) $(MODE_SDCS)
-	@mkdir -p $(BUILD)/scan_case
+	@mkdir -p $(SCAN_CASE_DIR)
 	@for mode in shift capture; do \
-	  log=$(BUILD)/scan_case/$$mode.log; \
+	  log=$(SCAN_CASE_DIR)/$$mode.log; \
 	  env IN_DB=$(CHECKED) CASE_MODE=$$mode CASE_SDC=constraints/fde_$$mode.sdc NUM_THREADS=1 \
 	    $(OPENROAD) -exit scripts/scan_case.tcl > $$log 2>&1; status=$$?; \
 	  grep -E "^(SCAN-CASE|FAIL|Error)" $$log; \
@@ -325,3 +327,4 @@ clean-flow:
 
 include flow/backend.mk
 include flow/views.mk
+include eco/eco.mk

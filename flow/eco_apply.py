@@ -91,6 +91,37 @@ for inst_name, pin, net_name in patch.MOVES:
     iterm.connect(get_net(net_name))
 
 # ---- clock leaf, scan enable and chain position --------------------------------
+# The chain lengths that the flow built, from its scan stage's record
+lengths = {}
+with open(os.environ["ECO_CHAIN_RECORD"]) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) >= 5 and words[:2] == ["SCAN", "chain"] and words[3] == "length":
+            lengths[int(words[2])] = int(words[4])
+if not lengths:
+    fail(f"no chain lengths in {os.environ['ECO_CHAIN_RECORD']}")
+
+PASS_BACK = {"SDF": "SI", "DLL": "D", "BUF": "A", "INV": "A"}
+
+
+def chain_of(flop):
+    """The chain index, found by walking back along the scan inputs to a scan_in port."""
+    net = flop.findITerm("SI").getNet()
+    for _ in range(5000):
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_in["):
+                return int(bterm.getName()[len("scan_in["):-1])
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            fail(f"chain net {net.getName()} has {len(drivers)} drivers")
+        inst = drivers[0].getInst()
+        pin = PASS_BACK.get(inst.getMaster().getName()[:3])
+        if pin is None:
+            fail(f"chain passes through {inst.getName()}, which is no scan cell")
+        net = inst.findITerm(pin).getNet()
+    fail(f"no scan_in port behind {flop.getName()}")
+
+
 # The new flop joins its neighbour's clock leaf and scan enable net, and takes
 # the neighbour's place in the chain: the neighbour's QN now feeds the new
 # flop's SI, and the new flop's QN feeds what the neighbour used to feed.
@@ -116,7 +147,9 @@ for flop_name, neighbour_name in patch.FLOPS:
     else:
         fail(f"{neighbour_name} ends a chain at port {next_load.getName()}")
     flop.findITerm("SI").connect(chain_net)
-    print(f"ECO chain: {flop_name} follows {neighbour_name}")
+    chain = chain_of(flop)
+    lengths[chain] += 1
+    print(f"ECO chain: {flop_name} follows {neighbour_name} on chain {chain}")
 
 for inst in new_insts:
     for iterm in inst.getITerms():
@@ -289,6 +322,10 @@ report = {
 }
 with open(os.environ["ECO_REPORT"], "w") as handle:
     json.dump(report, handle, indent=1)
+
+# The chain record in the scan stage's format, for the shift simulation
+for chain in sorted(lengths):
+    print(f"SCAN chain {chain:2d} length {lengths[chain]:5d}")
 
 print(f"ECO cells: {len(new_insts)} added, {len(removed)} filler cells removed under them")
 print(f"ECO nets: {len(created_nets)} created, {len(changed) - len(created_nets)} existing nets changed")

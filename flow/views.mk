@@ -8,6 +8,8 @@
 VIEWS        := $(BUILD)/views
 VIEW_REPORTS := $(BUILD)/views_report
 FINAL        := $(BUILD)/6_final.odb
+FINAL_GDS    := $(BUILD)/6_final.gds
+FINAL_NET    := $(BUILD)/6_final.v
 VIEW_CORNERS := ss tt ff
 SPEF         := $(VIEWS)/$(TOP)_ss.spef
 VIEW_FILES   := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v) \
@@ -17,16 +19,16 @@ VIEW_FILES   := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v) \
 LIBS_TT := $(call kit_libs,RVT LVT SLVT,TT)
 export LIBS_TT
 
-.PHONY: views signoff
+.PHONY: views signoff-1.0
 
 views: $(VIEW_FILES)
 
 # ---- layout and netlist -----------------------------------------------------
-$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds FORCE
+$(VIEWS)/$(TOP).gds: $(FINAL_GDS) FORCE
 	@$(STAGE) view_gds $@ --in $(STAGE_INPUTS) -- cp $< $@
 
 $(VIEWS)/$(TOP).v: $(FINAL) FORCE
-	@$(STAGE) view_netlist $@ --in $(BUILD)/6_final.v -- cp $(BUILD)/6_final.v $@
+	@$(STAGE) view_netlist $@ --in $(FINAL_NET) -- cp $(FINAL_NET) $@
 
 $(VIEWS)/$(TOP).lef: $(FINAL) flow/view_lef.tcl FORCE
 	@$(STAGE) view_lef $@ --in $(STAGE_INPUTS) \
@@ -125,8 +127,8 @@ datasheet:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# The build to GDS, then the sign-off command beside the views and the
-# project's own scripts, which read no file that the command writes. The
+# Release 1.0: the build to GDS, then the sign-off command beside the views
+# and the project's own scripts, which read no file that the command writes. The
 # command keeps all but three of the threads. Every step after the GDS runs
 # even when one before it fails, and the target fails if any did. The clock
 # figures, floorplan check and placement figures read the final database, and
@@ -137,7 +139,7 @@ SIGNOFF_JOBS := $(shell echo $$(( $(NUM_THREADS) > 6 ? $(NUM_THREADS) - 3 : 3 ))
 
 # signoff/fde.toml names the files of the default build folder.
 ifeq ($(BUILD),build/fde)
-signoff: $(BUILD)/6_final.gds
+signoff-1.0: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/fde.toml --record -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	$(MAKE) -k -j3 views NUM_THREADS=1 || status=1; \
@@ -148,6 +150,6 @@ signoff: $(BUILD)/6_final.gds
 	cat $(SIGNOFF_LOG); \
 	exit $$status
 else
-signoff:
-	@echo "signoff: signoff/fde.toml reads build/fde, so BUILD must stay build/fde (not $(BUILD))"; exit 1
+signoff-1.0:
+	@echo "signoff-1.0: signoff/fde.toml reads build/fde, so BUILD must stay build/fde (not $(BUILD))"; exit 1
 endif

@@ -73,12 +73,12 @@ CELLS = [
       "Y": "st_sync_status_d[1]"}),
 
     # address 0x22 (0100010) on the byte register
-    ("st_sync_address_low", "AND4x1_ASAP7_75t_L",
+    ("st_sync_address_low_gate", "AND4x1_ASAP7_75t_L",
      {"A": byte_net(6, True), "B": byte_net(4, True), "C": byte_net(3, True), "D": byte_net(2, True),
       "Y": "st_sync_address_low"}),
-    ("st_sync_address_high", "AND3x1_ASAP7_75t_L",
+    ("st_sync_address_high_gate", "AND3x1_ASAP7_75t_L",
      {"A": byte_net(5, False), "B": byte_net(1, False), "C": byte_net(0, True), "Y": "st_sync_address_high"}),
-    ("st_sync_address_n", "NAND2x1_ASAP7_75t_L",
+    ("st_sync_address_n_gate", "NAND2x1_ASAP7_75t_L",
      {"A": "st_sync_address_low", "B": "st_sync_address_high", "Y": "st_sync_address_n"}),
 
     # read_hold[1:0] also loads status[33:32] when the address is 0x22, where
