@@ -53,12 +53,21 @@ Address  Name                    Access  Reset      Domain       Content
                                                                  noise variance used when enabled
 0x20     ``st_cfo``              R       0x0000     from adc     last carrier offset estimate
 0x21     ``st_packets``          R       0x0000     from adc     detections, wrapping
+0x22     ``st_sync``             R       0x0000     from adc     bit 0: sampling phase locked by the
+                                                                 last detection, bit 1:
+                                                                 ``adc_detect``, bits 15:2 zero
 0x28     ``st_blocks``           R       0x0000     from core    blocks output, wrapping
 0x29     ``st_noise``            R       0x0000     from core    last noise variance
 =======  ======================  ======  =========  ===========  ======================================
 
-The formats of the configuration and status values are defined by the units that use them. Any
-other address reads as zero. A write to a read-only or unused address has no effect.
+The formats of the configuration and status values are defined by the units that use them. The
+register ``st_sync`` exists from release 1.1 on, and in release 1.0 its address reads as zero like
+any other unused address. Its bit 0 is the sampling phase that the front end uses
+(``sync_phase``). It is taken when the sign-inverted training sequence fixes a packet's timing and
+cleared by an adc reset, so inside a training field it still holds the previous packet's phase
+while bit 1 (``adc_detect`` as the handshake samples it) is already set. Any other address reads
+as zero. A write to a read-only or unused address
+has no effect.
 
 3 Timing of an access
 =====================

@@ -54,6 +54,7 @@ Port                   Dir    Bits    Clock       Function
 ``cfg_noise``          out    16      core        from a flop in the core domain
 ``st_cfo``             in     16      adc         sampled at each adc handshake
 ``st_packets``         in     16      adc         sampled with ``st_cfo``
+``st_sync``            in     16      adc         sampled with ``st_cfo``, from release 1.1
 ``st_blocks``          in     16      core        sampled at each core handshake
 ``st_noise``           in     16      core        sampled with ``st_blocks``
 =====================  =====  ======  ==========  ==============================================
