@@ -41,7 +41,6 @@ for entry in source.iterdir():
 skip = shutil.ignore_patterns("__pycache__", "*.pyc", ".pytest_cache")
 for folder in ("rtl", "tb", "model", "sim", "tests/cases", "tests/unit/ring"):
     shutil.copytree(ROOT / folder, source / folder, ignore=skip)
-shutil.copy2(ROOT / "design.json", source / "design.json")
 
 # -----------------------------------------------------------------------------
 # Patches
@@ -51,9 +50,6 @@ for patch in args.patches:
     with open(ROOT / patch, "rb") as handle:
         subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(source)],
                        stdin=handle, check=True)
-rejects = sorted(str(path.relative_to(source)) for path in source.rglob("*.rej"))
-if rejects:
-    sys.exit(f"ECO rejected hunks: {' '.join(rejects)}")
 
 # -----------------------------------------------------------------------------
 # Bench cases from the patched generator
@@ -64,6 +60,7 @@ subprocess.run([sys.executable, str(source / "model" / "gen_cases.py"), "--jobs"
 # -----------------------------------------------------------------------------
 # design.json of the copy
 # -----------------------------------------------------------------------------
+# It is written last, so that a copy that failed has none.
 # The sign-off command reads every path in design.json from the project root,
 # not from the file's own folder, so each copied path gets the copy's prefix.
 # The bench finds the copy's cases by its +cases plusarg.

@@ -69,8 +69,10 @@ model = ["sim/macros/fakeregfile_32x46.v"]
 # along a row and swap places between the rows. Each 16 um bump pad is centred
 # on an M9 strap of its rail, and its feed points are that strap's crossings
 # with the rail's M8 straps under the pad, one line a bump.
+#
+# The copy's runs carry the +cases plusarg, which joins their names.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 mode     = "func"
 corner   = "SS"
 sources.VDD = [

@@ -675,3 +675,47 @@ The bench does not cover the following.
   buffer's unit bench covers the latter (section 5.3).
 - A configuration write that lands during a packet's detection or its response
   transform, whose outcome the specification leaves to the next packet.
+
+8. Release 1.1 bench
+--------------------
+
+Release 1.1 adds the status register ``st_sync`` (address 0x22). The RTL, the ring model,
+this bench with its case generator, and the ring unit bench of release 1.0 stay as they
+are, and the changes are patches in ``eco/st_sync/``. ``make eco-src`` copies the sources
+into ``build/eco1/src``, applies the patches and generates the cases again with the
+patched generator, which takes under a minute. The copy's bench reads its cases from the
+folder that ``+cases`` names. Its twelve runs are those of section 3, and only ring
+traffic is added to them, so every converter word and expected block is unchanged.
+
+A ring entry can be a marker that holds the script until an adc reset of the run has
+fallen (bit 10) or risen (bit 11), and its byte gives the number of that reset. Once the
+reset has done so, the marker takes no ``ring_clk`` edge, and the next entry is driven
+at the following edge. ``ring_out_valid`` must stay low while the script waits.
+
+The reads of ``st_sync`` are listed below.
+
+============== ====================================================== =========================================
+Run            Reads                                                  Expected value
+============== ====================================================== =========================================
+detect         ``st_sync`` in the first block of each of the five     the packet's sampling phase (0, 1, 0, 1,
+               packets, and after the packet has ended                1) with bit 1 set, then without it
+ring           with the other status registers, before the first      0 with no packet, then the phases
+               packet and after each packet                           (0, 0, 1)
+cut            with the other status registers, after the first and   0 (phase 0) both times
+               the last packet
+noise          ``st_sync`` and ``st_packets`` after each burst        zero, since no packet is detected
+adc_reset      ``st_cfo``, ``st_packets`` and ``st_sync`` while the   0x0002, the sample before the reset
+               third adc reset is low, with ``adc_detect`` high in    (``adc_detect`` high, no phase locked
+               the training field                                     since the second reset)
+adc_reset      ``st_sync`` in a frame that starts at the first        0x0002, since the reset values have not
+               ``ring_clk`` edge after the release                    crossed yet
+adc_reset      all three once the reset values have crossed, and      zero, then the fourth packet's values
+               again after the fourth packet
+============== ====================================================== =========================================
+
+The generator takes bit 0 from the chain model's last sync after the last adc reset
+release, and bit 1 from its detection and end words. It stops with an error if a read of
+``adc_detect`` falls within 100 words of a change of that flag, since the sample that a
+read returns may be up to 45 ns old. The ring unit bench of the copy reads 0x22 in its
+replay and compares a read with the held ``st_sync`` input, and its status check covers
+the 48-bit adc reply.

@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 0c9ea5c..1c629f8 100755
+index 0c9ea5c..82c7878 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -73,9 +73,16 @@ EV_CORE_OUTPUT = 3
@@ -27,14 +27,16 @@ index 0c9ea5c..1c629f8 100755
  
      def packet(self, blocks, flags=DETECT | EXACT, **options):
          placed = self.stream.packet(blocks, **options)
-@@ -161,6 +169,14 @@ def run_detect():
+@@ -161,6 +169,16 @@ def run_detect():
          case.packet(1, channel=channel, phase_offset=phase)
      channel = tx.Channel(ppm=10.0, level=6.0, phase=0.7)
      case.packet(1, channel=channel, gap_words=160, phase_offset=0.6)
 +
-+    # st_sync after each packet has ended, before the next one is detected
++    # st_sync in each packet's data, with adc_detect high, and after the packet has ended
 +    script = RingScript()
 +    for index, entry in enumerate(case.entries):
++        script.status(_ring_edge(mid_data(entry.placed, 0)), index)
++        script.send(ring.frame(ring.NODE_ID, 0, ring.STATUS["st_sync"][0]))
 +        script.status(_ring_edge(entry.placed.word_of_chip(entry.placed.stop_chip) + 220), index)
 +        script.send(ring.frame(ring.NODE_ID, 0, ring.STATUS["st_sync"][0]))
 +    script.idle(8)
@@ -42,7 +44,7 @@ index 0c9ea5c..1c629f8 100755
      return case
  
  
-@@ -206,6 +222,7 @@ def run_adc_reset():
+@@ -206,6 +224,7 @@ def run_adc_reset():
      case.stream.words_total = reset_word + hold
      case.event(reset_word, EV_ADC_RESET, 15, reset_word + hold)
      case.blank(reset_word, reset_word + hold)
@@ -50,7 +52,7 @@ index 0c9ea5c..1c629f8 100755
  
      # empty, adc_detect high: reset inside the training field, held while the packet
      # goes on, which the design must ignore
-@@ -216,7 +233,33 @@ def run_adc_reset():
+@@ -216,7 +235,33 @@ def run_adc_reset():
      case.event(reset_word, EV_ADC_RESET, NONE, release)
      case.blank(reset_word, release)
  
@@ -85,7 +87,7 @@ index 0c9ea5c..1c629f8 100755
      return case
  
  
-@@ -343,6 +386,10 @@ def _ring_edge(word):
+@@ -343,6 +388,10 @@ def _ring_edge(word):
      return int(word * ADC_PERIOD_NS / RING_PERIOD_NS)
  
  
@@ -96,7 +98,7 @@ index 0c9ea5c..1c629f8 100755
  def run_noise():
      case = Case("noise", 109, noise_rms=0.6, drain=1000)
      case.stream.idle(2500)
-@@ -350,6 +397,16 @@ def run_noise():
+@@ -350,6 +399,16 @@ def run_noise():
      case.stream.invalidate(1500, 1)
      case.stream.burst(900, 500, 9.0)
      case.stream.burst(1700, 300, 3.0)
@@ -113,7 +115,7 @@ index 0c9ea5c..1c629f8 100755
      return case
  
  
-@@ -420,6 +477,9 @@ class RingScript:
+@@ -420,6 +479,9 @@ class RingScript:
          self.check = []
          self.pending = {}
          self.points = []
@@ -123,7 +125,7 @@ index 0c9ea5c..1c629f8 100755
  
      def idle(self, count, pin=1):
          self.edges += [(pin, 0, 0)] * count
-@@ -429,6 +489,8 @@ class RingScript:
+@@ -429,6 +491,8 @@ class RingScript:
          """pending: XFER bits that a read in this frame must see, settled ones being zero."""
          for edge in range(len(self.edges), len(self.edges) + len(frame) + 2):
              self.pending[edge] = dict({"adc": 0, "core": 0}, **(pending or {}))
@@ -132,7 +134,7 @@ index 0c9ea5c..1c629f8 100755
          self.edges += [(1, 1, byte) for byte in frame]
          self.check += [1 if check else 0] * len(frame)
          self.idle(gap)
-@@ -447,26 +509,84 @@ class RingScript:
+@@ -447,26 +511,84 @@ class RingScript:
  
      def status(self, edge, packet):
          """From `edge` on, the status registers hold their values after `packet` is out."""
@@ -221,7 +223,7 @@ index 0c9ea5c..1c629f8 100755
  def _chip_at_word(placed, word):
      position = word * tx.SAMPLES_PER_WORD
      scale = 1.0 + placed.channel.ppm * 1e-6
-@@ -512,6 +632,7 @@ def expected_blocks(case, words, valid, width):
+@@ -512,6 +634,7 @@ def expected_blocks(case, words, valid, width):
              if _owner(case, packet.sync_word) == index:
                  blocks[index] = [np.asarray(block) for block in packet.blocks]
                  status["st_cfo"] = packet.cfo_inc & 0xFFFF
@@ -229,7 +231,7 @@ index 0c9ea5c..1c629f8 100755
                  if packet.taps_i is not None:
                      status["st_noise"] = packet.raw_noise & 0xFFFF
          if index < len(case.entries):
-@@ -525,6 +646,7 @@ def expected_blocks(case, words, valid, width):
+@@ -525,6 +648,7 @@ def expected_blocks(case, words, valid, width):
                  status["st_packets"] = (status["st_packets"] + 1) & 0xFFFF
              status["st_blocks"] = (status["st_blocks"] + len(blocks[index])) & 0xFFFF
              case.snapshots.append(dict(status))
@@ -237,7 +239,7 @@ index 0c9ea5c..1c629f8 100755
      for result in results.values():
          for packet in result.packets:
              if _owner(case, packet.sync_word) is None:
-@@ -617,8 +739,8 @@ def write_case(case, width):
+@@ -617,8 +741,8 @@ def write_case(case, width):
      folder = CASES / case.name
      folder.mkdir(parents=True, exist_ok=True)
      if case.ring is not None:
