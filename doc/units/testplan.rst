@@ -719,3 +719,27 @@ release, and bit 1 from its detection and end words. It stops with an error if a
 read returns may be up to 45 ns old. The ring unit bench of the copy reads 0x22 in its
 replay and compares a read with the held ``st_sync`` input, and its status check covers
 the 48-bit adc reply.
+
+The function checks of the copy on commit efe34c2 gave the results below. The bench,
+mutant and coverage rows come from ``make eco-mutants`` (``signoff run
+signoff/fde_eco1.toml --only lock,design,bench,mutants,coverage``), and the last two rows
+from ``make eco-unit-ring`` and ``make eco-reset-sim``. The five surviving mutants are
+those of section 5, and each fails its unit bench check (section 5.1). One mutant fell in
+the new read mux entry and was caught by the ``adc_reset`` run.
+
+=========================== ============================ ==================================
+Check                       Bar                          Result
+=========================== ============================ ==================================
+bench                       every run passes             12 of 12 runs
+mutants, all modules        26 of 30                     28 of 30
+mutants, control logic      14 of 20                     17 of 20
+line coverage               90 %                         97.9 % (3,099 of 3,167)
+branch coverage             90 %                         97.3 % (1,870 of 1,922)
+ring unit bench             every check passes           pass
+reset simulation            no control output unknown    pass in all four runs, and its bad
+                            after reset                  case is rejected
+=========================== ============================ ==================================
+
+The 1.0 RTL with the patched bench fails the ``detect``, ``ring`` and ``adc_reset`` runs,
+since 0x22 reads zero there. With bit 1 of ``st_sync`` tied low the ``detect`` and
+``adc_reset`` runs fail, and with bit 0 tied low the ``detect`` and ``ring`` runs fail.
