@@ -5,8 +5,8 @@ ECO_NAME    ?= eco1
 ECO_DIR     ?= build/$(ECO_NAME)
 ECO_CONFIG  ?= signoff/fde_$(ECO_NAME).toml
 ECO_PATCHES ?= $(addprefix eco/st_sync/,rtl.patch model.patch bench.patch unit.patch)
-ECO_PYTHON  := $(or $(PYTHON),python3)
-ECO_THREADS := $(or $(NUM_THREADS),4)
+ECO_PYTHON   = $(or $(PYTHON),python3)
+ECO_THREADS  = $(or $(NUM_THREADS),4)
 
 # The copy is remade when the content of a patch or of a copied source changes.
 ECO_DESIGN    := $(ECO_DIR)/src/design.json
