@@ -17,10 +17,16 @@ gds   = "build/eco1/6_final.gds"
 # neighbours were drawn against that block's ports, pin shapes, pin order and
 # outline, and every 1.0 cell keeps its place, so that only the new logic and
 # the nets it joins are placed and routed again.
+# The four new registers join existing clock leaves, which the clock tree
+# check counts as changes, so they are named as its exceptions. The filler
+# cells under the new cells are removed and their gaps filled again, which the
+# placement check does not count.
 [frozen]
 start  = "build/fde/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 changes the routed 1.0 block in place, whose ports, pins, outline and placement the chip already uses"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring.u_adc_cross.reply_status[32]_reg", "u_ring.u_adc_cross.reply_status[33]_reg",
+          "u_ring.u_adc_cross.status[32]_reg", "u_ring.u_adc_cross.status[33]_reg"]
+reason = "release 1.1 changes the routed 1.0 block in place, whose ports, pins, outline, placement and clock trees the chip already uses; the new st_sync registers are the only sinks added to the trees"
 
 # -----------------------------------------------------------------------------
 # Modes
