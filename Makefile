@@ -298,7 +298,8 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Two makes share the CI's jobs. The chain runs synthesis through the
+# Release 1.1's patched copy adds its own function checks, model tests, ring
+# unit bench and reset simulation to the second make. Two makes share the CI's jobs. The chain runs synthesis through the
 # legalized placement on its make's own job, and then the early sign-off
 # beside the flow checks, which take the jobs that the other make frees. The
 # function checks, the model tests, the unit benches, the simulations and the
@@ -317,7 +318,8 @@ ci-chain:
 	$(MAKE) --output-sync=target early ci-flow
 
 ci-checks:
-	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants
+	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \
+	  eco-mutants eco-model eco-unit-ring eco-reset-sim
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)

@@ -1040,7 +1040,7 @@ finds are listed in the integration datasheet (``doc/integration.rst``).
 12 Sign-off run
 ===============
 
-``make signoff`` builds the block from synthesis to GDS, and then starts ``signoff run
+``make signoff-1.0`` builds the block from synthesis to GDS, and then starts ``signoff run
 signoff/fde.toml --record``, which writes the run's figures to ``runs/signoff.csv``. The
 command reads none of the files that the views or the project's own checks write, so
 they run beside it. The command gets all but three of ``NUM_THREADS``, and the views,
@@ -1052,3 +1052,67 @@ and the scan shift simulation of the final netlist. Every step runs even when on
 before it fails, the command's log is printed at the end, and the target fails if any
 step did. ``signoff/fde.toml`` names the files under ``build/fde``, so the target
 refuses any other ``BUILD``.
+``make signoff`` signs off the current release, 1.1, which section 13 describes.
+
+13 Functional ECO
+=================
+
+Release 1.1 adds the status register ``st_sync`` (address 0x22, section 4 of the interface
+document) to the routed release 1.0 block as an ECO. The stages of sections 1 to 12 stay
+as they are and rebuild the release 1.0 database in ``build/fde`` byte for byte, and
+``make release-1.0-check`` compares its SHA-256 sums and those of both netlists with
+``eco/release_1.0.sha256``. The ECO's stages read that database and write
+``build/eco1``. The RTL, model and bench changes are patches in ``eco/st_sync``, which
+``flow/eco_source.py`` applies to a copy of the sources in ``build/eco1/src`` before it
+regenerates the bench's cases there with the patched generator.
+
+13.1 Gate-level patch
+---------------------
+
+The patch is written by hand in ``eco/st_sync/gates.py`` as a list of cells with their
+pin connections, the existing pins that move to new nets, and the register that each
+new flop follows on its clock leaf and scan chain. It adds 23 cells to the adc side and
+the ring side of the status handshake and to the read mux. The cells are listed below.
+
+=========================== ======= ========================================================
+Group                       Cells   Function
+=========================== ======= ========================================================
+source buffers              2       ``sync_phase`` and the detect flag, each buffered at its
+                                    register, so that the front end and ``adc_detect``
+                                    keep their loads and the buffers drive the long wires
+reply register, adc domain  8       ``reply_status[33:32]``, each a scan flop, an inverter
+                                    for Q, a load gate and a hold multiplexer (AO21)
+status register, ring       6       ``status[33:32]``, each a scan flop, a keep gate and an
+                                    OA211 that loads, holds and clears
+read mux                    7       address 0x22 decoded from the byte register, and an
+                                    OR into the D input of ``read_hold[1:0]``
+=========================== ======= ========================================================
+
+The new registers carry the names that synthesis gives them in the patched RTL
+(``u_ring.u_adc_cross.reply_status[32]_reg`` and so on), so the sign-off command's
+equivalence check pairs them with the synthesized patched RTL (``build/eco1/1_synth.v``,
+made by ``flow/synth.tcl`` from the copy). The existing read mux gives zero at 0x22, so
+the new term is ORed into ``read_hold[1:0]``'s next state behind the existing logic, and
+the two D pins move to the OR gates' outputs. A net and a cell must not share a name,
+because Yosys refuses such a netlist.
+
+13.2 Placement, clocks and scan
+-------------------------------
+
+``flow/eco_apply.py`` places the patch on the release 1.0 final database. A new cell
+goes only onto sites that filler cells hold, so no placed cell moves and the halos, pin
+channels and blockages that the flow kept free stay free. Each cell is drawn to the
+centre of its nets, each net counting once at the centre of its other pins, over eight
+rounds in which the new cells move together (clock nets and nets of more than 40 pins
+left out), and then put on the nearest free span in the order of the patch. The two
+source buffers stand at their registers and the reply load gates at the reply
+registers, so that the long wires are driven by buffers. The filler cells under the new
+cells are removed and named in ``build/eco1/1_apply.json``, and the gaps are filled
+again after routing.
+
+Each new flop joins the clock leaf and the scan enable net of the register that it
+follows, which is a register of its own domain next to it, and takes that register's
+place in the scan chain: the register's QN feeds the new flop's SI, and the new flop's
+QN feeds what the register fed. The stage walks back along the scan inputs to find
+each chain, adds the new flops to the chain lengths of the scan stage's record, and
+writes the result in the same format for the shift simulation.
