@@ -1,0 +1,138 @@
+# =============================================================================
+# eco_timing.mk : timing ECO sessions on extracted parasitics
+# =============================================================================
+
+# =============================================================================
+# Settings
+# =============================================================================
+# The margins are those of the routed timing ECO (flow/backend.mk).
+ECO_TIMING_ENV = ECO_SETUP_MARGIN=$(ROUTED_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN) \
+                 ECO_PORT_HOLD_MARGIN=$(ROUTED_PORT_MARGIN) ECO_SLEW_MARGIN=$(ROUTED_SLEW_MARGIN)
+ECO_TIMING     = env $(ECO_TIMING_ENV) $(OPENROAD) -exit flow/eco_timing.tcl
+ECO_TIMING_IN  := flow/eco_timing.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+
+# =============================================================================
+# Sessions
+# =============================================================================
+# $(1): working folder, $(2): database, $(3): name of its SPEF and figures.
+# An extraction is skipped when its SPEF is there.
+eco_timing_extract = [ -f $(1)/$(3).spef ] || \
+  env ECO_STEP=extract IN_DB=$(2) ECO_SPEF=$(1)/$(3).spef $(ECO_TIMING) > $(1)/$(3)_extract.log 2>&1;
+
+# One session a mode, side by side, each with a thread
+eco_timing_reports = status=0; pids=; \
+  for mode in $(ECO_MODES); do \
+    env NUM_THREADS=1 ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=$(3) IN_DB=$(2) ECO_SPEF=$(1)/$(3).spef \
+      $(ECO_TIMING) > $(1)/$(3)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  grep -h -E "^ECO|ERROR|Error" $(foreach mode,$(ECO_MODES),$(1)/$(3)_$(mode).log); \
+  [ $$status -eq 0 ];
+
+# $(1): working folder, $(2): input database, $(3): output database. The modes
+# are repaired one after the other, each on an extraction of the database
+# before it, and every session writes the instances and nets that it changed
+# for the incremental router.
+define eco_timing_stage
+set -e; rm -rf $(1); mkdir -p $(1); \
+$(call eco_timing_extract,$(1),$(2),input) \
+$(call eco_timing_reports,$(1),$(2),input) \
+if ! grep -q "needs repair" $(1)/input_*.log; then \
+  echo "ECO every mode meets its margins, so the input is kept"; cp $(2) $(3); exit 0; \
+fi; \
+db=$(2); name=input; \
+for mode in $(ECO_MODES); do \
+  $(call eco_timing_extract,$(1),$$db,$${name}) \
+  status=0; env ECO_STEP=repair ECO_MODE=$$mode IN_DB=$$db OUT_DB=$(1)/$$mode.odb ECO_SPEF=$(1)/$$name.spef \
+    ECO_CHANGES=$(1)/$$mode.changes $(ECO_TIMING) > $(1)/repair_$$mode.log 2>&1 || status=1; \
+  grep -h -E "^ECO|ERROR|Error" $(1)/repair_$$mode.log; \
+  [ $$status -eq 0 ]; \
+  db=$(1)/$$mode.odb; name=$$mode; \
+done; \
+cp $$db $(3)
+endef
+
+# =============================================================================
+# Stage
+# =============================================================================
+# The gate patch of the ECO build is timed on its extraction and repaired in
+# every mode that misses its margins. The output still needs the incremental
+# router for the nets listed in its .changes files.
+ECO_BUILD ?= build/eco1
+
+.PHONY: eco-timing
+eco-timing: $(ECO_BUILD)/2_timing.odb
+
+$(ECO_BUILD)/2_timing.odb: $(ECO_BUILD)/1_apply.odb $(ECO_TIMING_IN)
+	@$(STAGE) 2_timing $@ --in $(filter-out %.lib,$^) --env DONT_USE REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS \
+	  SIGNAL_LAYERS CTS_LAYERS ECO_MODES \
+	  -- sh -c '$(call eco_timing_stage,$(ECO_BUILD)/timing,$<,$@)'
+
+# =============================================================================
+# Parasitics check
+# =============================================================================
+# A repair session must time on the extraction. Its figures after
+# repair_design must equal a report session's to 0.1 ps in every mode and at
+# every corner, on the release block (final) and on the release block with
+# the wires of a few nets removed (unwired), as a repair session leaves them.
+# The repair sessions of the three modes read the same input, so they run
+# side by side.
+ECO_CHECK_DIR   ?= $(BUILD)/eco_timing_check
+ECO_CHECK_DB    ?= $(BUILD)/6_final.odb
+ECO_CHECK_CASES := final unwired
+ECO_CHECK        = $(PYTHON) scripts/eco_timing_check.py
+
+.PHONY: eco-timing-check eco-timing-check-bad
+
+$(ECO_CHECK_DIR)/final/in.odb: $(ECO_CHECK_DB)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_CHECK_DIR)/unwired/in.odb: $(ECO_CHECK_DB) tests/cases/eco_timing/make_unwired.tcl \
+                                 tests/cases/eco_timing/unwired_nets.txt
+	@mkdir -p $(@D)
+	env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit tests/cases/eco_timing/make_unwired.tcl > $(@D)/case.log 2>&1
+
+$(ECO_CHECK_DIR)/%/input.figures: $(ECO_CHECK_DIR)/%/in.odb $(ECO_TIMING_IN)
+	@rm -f $(@D)/input.spef
+	@export NUM_THREADS=1; $(call eco_timing_extract,$(@D),$<,input) \
+	 $(call eco_timing_reports,$(@D),$<,input) \
+	 grep -h "^ECO" $(@D)/input_*.log > $@
+
+$(ECO_CHECK_DIR)/%/repair.figures: $(ECO_CHECK_DIR)/%/input.figures
+	@status=0; pids=; \
+	for mode in $(ECO_MODES); do \
+	  env NUM_THREADS=1 ECO_STEP=repair ECO_MODE=$$mode IN_DB=$(@D)/in.odb ECO_SPEF=$(@D)/input.spef \
+	    OUT_DB=$(@D)/$$mode.odb ECO_CHANGES=$(@D)/$$mode.changes \
+	    $(ECO_TIMING) > $(@D)/repair_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E "^ECO|ERROR|Error" $(foreach mode,$(ECO_MODES),$(@D)/repair_$(mode).log); \
+	[ $$status -eq 0 ] && grep -h "^ECO" $(@D)/repair_*.log > $@
+
+eco-timing-check: $(foreach case,$(ECO_CHECK_CASES),$(ECO_CHECK_DIR)/$(case)/repair.figures)
+	@status=0; for case in $(ECO_CHECK_CASES); do \
+	  echo "ECO check, $$case"; \
+	  $(ECO_CHECK) --when "after repair_design" \
+	    --report $(foreach mode,$(ECO_MODES),$(ECO_CHECK_DIR)/$$case/input_$(mode).log) \
+	    --repair $(foreach mode,$(ECO_MODES),$(ECO_CHECK_DIR)/$$case/repair_$(mode).log) || status=1; \
+	done; [ $$status -eq 0 ]
+
+# The same comparison on the frozen script's own sessions in func, which
+# estimate the parasitics before they read the SPEF. It must fail on the
+# unwired case. With no cell swapped, the repair session's figures after swaps
+# are those after repair_design.
+ECO_CHECK_BAD := $(ECO_CHECK_DIR)/unwired
+ECO_FROZEN     = env NUM_THREADS=1 ECO_PARASITICS=extracted ECO_MODE=func IN_DB=$(ECO_CHECK_BAD)/in.odb \
+                   ECO_SPEF=$(ECO_CHECK_BAD)/input.spef $(ECO_TIMING_ENV) $(OPENROAD) -exit flow/eco.tcl
+
+eco-timing-check-bad: $(ECO_CHECK_BAD)/input.figures
+	@status=0; \
+	env ECO_STEP=report ECO_WHEN=input $(ECO_FROZEN) > $(ECO_CHECK_BAD)/frozen_report_func.log 2>&1 & report=$$!; \
+	env ECO_STEP=repair OUT_DB=$(ECO_CHECK_BAD)/func_frozen.odb $(ECO_FROZEN) \
+	  > $(ECO_CHECK_BAD)/frozen_repair_func.log 2>&1 || status=1; \
+	wait $$report || status=1; [ $$status -eq 0 ]
+	grep -q "ECO func swaps: 0 faster for setup, 0 slower for hold" $(ECO_CHECK_BAD)/frozen_repair_func.log
+	$(PYTHON) scripts/expect_failure.py "FAIL func" -- \
+	  $(ECO_CHECK) --when "after swaps" \
+	  --report $(ECO_CHECK_BAD)/frozen_report_func.log --repair $(ECO_CHECK_BAD)/frozen_repair_func.log
