@@ -83,6 +83,7 @@ ECO_CHECK_CASES := final unwired
 ECO_CHECK        = $(PYTHON) scripts/eco_timing_check.py
 
 .PHONY: eco-timing-check eco-timing-check-bad
+.PRECIOUS: $(ECO_CHECK_DIR)/%/in.odb $(ECO_CHECK_DIR)/%/input.figures $(ECO_CHECK_DIR)/%/repair.figures
 
 $(ECO_CHECK_DIR)/final/in.odb: $(ECO_CHECK_DB)
 	@mkdir -p $(@D)
@@ -127,11 +128,8 @@ ECO_FROZEN     = env NUM_THREADS=1 ECO_PARASITICS=extracted ECO_MODE=func IN_DB=
                    ECO_SPEF=$(ECO_CHECK_BAD)/input.spef $(ECO_TIMING_ENV) $(OPENROAD) -exit flow/eco.tcl
 
 eco-timing-check-bad: $(ECO_CHECK_BAD)/input.figures
-	@status=0; \
-	env ECO_STEP=report ECO_WHEN=input $(ECO_FROZEN) > $(ECO_CHECK_BAD)/frozen_report_func.log 2>&1 & report=$$!; \
-	env ECO_STEP=repair OUT_DB=$(ECO_CHECK_BAD)/func_frozen.odb $(ECO_FROZEN) \
-	  > $(ECO_CHECK_BAD)/frozen_repair_func.log 2>&1 || status=1; \
-	wait $$report || status=1; [ $$status -eq 0 ]
+	env ECO_STEP=report ECO_WHEN=input $(ECO_FROZEN) > $(ECO_CHECK_BAD)/frozen_report_func.log 2>&1
+	env ECO_STEP=repair OUT_DB=$(ECO_CHECK_BAD)/func_frozen.odb $(ECO_FROZEN) > $(ECO_CHECK_BAD)/frozen_repair_func.log 2>&1
 	grep -q "ECO func swaps: 0 faster for setup, 0 slower for hold" $(ECO_CHECK_BAD)/frozen_repair_func.log
 	$(PYTHON) scripts/expect_failure.py "FAIL func" -- \
 	  $(ECO_CHECK) --when "after swaps" \

@@ -78,10 +78,12 @@ proc estimate_nets {names when} {
 
 # The estimator finds its block only in estimate_parasitics or in a resizer
 # command, and est::estimate_parasitic_net crashes without it. A hold repair
-# before any constraint is read has no endpoint to repair and sets it up.
+# before any constraint is read has no endpoint to repair and sets it up. It
+# must follow the SPEF: on a block without parasitics it estimates them from
+# the stored guides, and repair_design then stops on RSZ-0074.
 proc read_parasitics {spef} {
-  repair_timing -hold
   foreach corner $::corners { read_spef -corner $corner $spef }
+  repair_timing -hold
   set names {}
   foreach net [$::block getNets] {
     if {[routable $net] && [$net getWire] eq "NULL"} { lappend names [$net getName] }
