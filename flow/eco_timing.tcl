@@ -77,13 +77,15 @@ proc estimate_nets {names when} {
 }
 
 # The estimator finds its block only in estimate_parasitics or in a resizer
-# command, and est::estimate_parasitic_net crashes without it. A hold repair
-# before any constraint is read has no endpoint to repair and sets it up. It
-# must follow the SPEF: on a block without parasitics it estimates them from
-# the stored guides, and repair_design then stops on RSZ-0074.
+# command, and est::estimate_parasitic_net crashes without it. A clock net
+# repair before any constraint is read has no clock to repair and sets it up.
+# repair_timing is no use here: on a routed block it sets the parasitics
+# source to the stored guides, and repair_design then stops on RSZ-0074.
 proc read_parasitics {spef} {
   foreach corner $::corners { read_spef -corner $corner $spef }
-  repair_timing -hold
+  set cells [llength [$::block getInsts]]
+  repair_clock_nets
+  if {[llength [$::block getInsts]] != $cells} { error "ECO: the clock net repair changed the block" }
   set names {}
   foreach net [$::block getNets] {
     if {[routable $net] && [$net getWire] eq "NULL"} { lappend names [$net getName] }
