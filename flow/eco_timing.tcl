@@ -68,12 +68,16 @@ proc routable {net} {
 # estimates made before it are dropped. Each net that has no extraction gets
 # a placement estimate of its own instead, after the SPEF and after every step
 # that changes nets, and the delays are then found again from scratch.
-proc estimate_nets {names when} {
-  foreach name $names {
-    est::estimate_parasitic_net [sta::find_net $name]
-  }
-  if {[llength $names]} { sta::delays_invalid }
-  puts "ECO $::mode parasitics: [llength $names] nets without extraction estimated ($when)"
+proc estimate_nets {nets when} {
+  foreach net $nets { est::estimate_parasitic_net $net }
+  if {[llength $nets]} { sta::delays_invalid }
+  puts "ECO $::mode parasitics: [llength $nets] nets without extraction estimated ($when)"
+}
+
+proc find_nets {names} {
+  set nets {}
+  foreach name $names { lappend nets [sta::find_net $name] }
+  return $nets
 }
 
 # The estimator finds its block only in estimate_parasitics or in a resizer
@@ -86,11 +90,29 @@ proc read_parasitics {spef} {
   set cells [llength [$::block getInsts]]
   repair_clock_nets
   if {[llength [$::block getInsts]] != $cells} { error "ECO: the clock net repair changed the block" }
-  set names {}
-  foreach net [$::block getNets] {
-    if {[routable $net] && [$net getWire] eq "NULL"} { lappend names [$net getName] }
+  estimate_nets [unextracted_nets] "not in the SPEF"
+}
+
+# Nets that the SPEF misses, or reaches only in part, since the wires of a net
+# that a gate change gave new pins can end short of them
+proc unextracted_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set names [dict create]
+  foreach line [split $text \n] {
+    if {![string match " *" $line]} continue
+    set name [string trim $line]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $pin]} { error "ECO: unannotated driver $name not found" }
+    set net [lindex [get_nets -quiet -of_objects $pin] 0]
+    if {$net eq "" || $net eq "NULL" || [dict exists $names [get_full_name $net]]} continue
+    if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      dict set names [get_full_name $net] $net
+    }
   }
-  estimate_nets $names "no wires"
+  return [dict values $names]
 }
 
 # Nets that are new, or whose pins changed, since the parasitics were last
@@ -106,7 +128,7 @@ proc estimate_changed {when} {
       dict set ::timed $name $pins
     }
   }
-  estimate_nets $names $when
+  estimate_nets [find_nets $names] $when
 }
 
 # ---- figures ------------------------------------------------------------------
@@ -320,7 +342,9 @@ switch $step {
     # cell differ in width, so every resized cell may move and its nets are
     # routed again. Setup is repaired at SS in func only, as in flow/eco.tcl.
     # Hold is repaired at FF and TT with buffers only, twice, since one pass
-    # can stop with endpoints left (RSZ-0064).
+    # can stop with endpoints left (RSZ-0064). On a block with stored guides,
+    # repair_timing sets the resizer's parasitics source, so the nets that its
+    # own moves touch are estimated by the resizer from then on.
     if {$mode eq "func"} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
         -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) \
@@ -403,7 +427,7 @@ switch $step {
       }
       lappend changes "net $name"
     }
-    estimate_nets [dict keys $changed] "after legalization"
+    estimate_nets [find_nets [dict keys $changed]] "after legalization"
 
     report_mode "after repair"
     puts [format "ECO %s cells: %d inserted, %d resized, %d swapped, %d others moved, %d nets changed, %d wires removed" \
@@ -415,6 +439,7 @@ switch $step {
     puts $channel [join $changes \n]
     close $channel
     session_minutes "$mode repair"
+    exit
   }
 
   default {

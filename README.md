@@ -201,8 +201,10 @@ The pending list of the sign-off command holds no fde row. The open items are:
   3 threads) and swept the whole die in its first iteration (30 % after 31.6 minutes,
   19.4 GB; stopped there). The trial also showed that after `repair_design` the
   repair session no longer times on the extracted parasitics (FF hold -10.7 ps before
-  it, +4.1 ps after it, no cell changed); the stage's decision to keep its input is
-  not affected. Neither is fixed.
+  it, +4.1 ps after it, no cell changed). The re-route cost stands. The parasitics
+  fault comes from nets without wires, which the frozen sessions time without any
+  wire (Implementation flow, section 8.12), and `flow/eco_timing.tcl` times the ECO
+  block without it; its buffer and sizing branch has not yet changed a block.
 - The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
