@@ -924,8 +924,11 @@ agree in every row, and every total negative slack is 0. The sessions ran the sc
 of commit a65a852, and each repair session then stopped after it had written its
 database with a Tcl error (``invalid command name "block"``), which the check counts
 as a failure. The script now ends the repair session with ``exit``, and its parasitics
-step also estimates nets that the SPEF reaches in part. Neither change has yet been
-through the whole check.
+step also estimates nets that the SPEF reaches in part. With them, the report sessions
+of the unwired case estimated the 3 nets and read FF hold +1.8 ps in every mode (setup
+as on the release database). On the ECO build's ``1_apply.odb`` the func report session
+estimated 49 nets (23 without wires, the others with old wires short of new pins) and
+read the release figures. Neither change has yet been through the whole check.
 
 ====== ======== ========= ======== ========
 Case   Mode     Corner    Setup    Hold
