@@ -1,0 +1,112 @@
+# =============================================================================
+# eco_check.py : router's checker on the ECO window of the block
+# =============================================================================
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+IN_DB   = os.environ["IN_DB"]
+BOX     = os.environ["ECO_NETS"] + ".window"
+REPORT  = os.environ["ECO_CHECK_REPORT"]
+REACH   = float(os.environ.get("ECO_WINDOW_REACH", "2.0"))
+
+
+def fail(message):
+    print(f"ECO-CHECK ERROR {message}", flush=True)
+    sys.exit(1)
+
+
+def meets(box, other):
+    return not (box.xMax() < other.xMin() or box.xMin() > other.xMax()
+                or box.yMax() < other.yMin() or box.yMin() > other.yMax())
+
+
+openroad.set_thread_count(int(os.environ["NUM_THREADS"]))
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(IN_DB)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+with open(BOX) as handle:
+    x0, y0, x1, y1 = (int(value) for value in handle.read().split())
+
+# The whole block's check needs more memory than an ECO session may take
+# (over 14 GB at 4 threads), so the checker sees the window and every shape
+# within reach of it. Nets and instances out of reach cannot meet a shape
+# in the window and are left out of this copy.
+reach = int(REACH * dbu)
+outer = odb.Rect(x0 - reach, y0 - reach, x1 + reach, y1 + reach)
+for inst in list(block.getInsts()):
+    if not meets(inst.getBBox(), outer):
+        odb.dbInst_destroy(inst)
+for net in block.getNets():
+    wire = net.getWire()
+    if net.isSpecial() or wire is None:
+        continue
+    near = any(meets(iterm.getBBox(), outer) for iterm in net.getITerms())
+    if not near:
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        opcode = decoder.next()
+        while opcode != odb.dbWireDecoder.END_DECODE and not near:
+            if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x, y = decoder.getPoint()[:2]
+                near = outer.xMin() <= x <= outer.xMax() and outer.yMin() <= y <= outer.yMax()
+            opcode = decoder.next()
+    if not near:
+        odb.dbWire_destroy(wire)
+
+design.evalTclString(f"set_routing_layers -signal {os.environ['SIGNAL_LAYERS']} -clock {os.environ['CTS_LAYERS']}")
+if os.path.exists(REPORT):
+    os.remove(REPORT)
+design.evalTclString(f"drt::check_drc -box {{{x0} {y0} {x1} {y1}}} -output_file {REPORT}")
+if not os.path.exists(REPORT):
+    fail(f"checker wrote no report {REPORT}")
+
+# =============================================================================
+# Markers
+# =============================================================================
+markers = []
+with open(REPORT) as handle:
+    for line in handle:
+        if re.match(r"^violation type: ", line):
+            markers.append([line.split(":", 1)[1].strip()])
+        elif re.match(r"^\s+srcs:", line):
+            markers[-1].append(line.split(":", 1)[1].strip())
+        elif re.match(r"^\s+bbox = ", line):
+            markers[-1].append(line.strip())
+        elif line.strip():
+            fail(f"report line not understood: {line.strip()}")
+# The checker's false markers along its tile edges are set apart as the
+# routing check does (flow/drc_guard.tcl): within 0.04 um of the lines 3.5
+# gcells off the gcell grid, every 7 gcells.
+grid = block.getGCellGrid()
+grid_x = grid.getGridX()
+grid_y = grid.getGridY()
+tile_x = (grid_x[0] / dbu + 3.5 * (grid_x[1] - grid_x[0]) / dbu, 7 * (grid_x[1] - grid_x[0]) / dbu)
+tile_y = (grid_y[0] / dbu + 3.5 * (grid_y[1] - grid_y[0]) / dbu, 7 * (grid_y[1] - grid_y[0]) / dbu)
+
+
+def near_tile_edge(low, high, tile):
+    origin, pitch = tile
+    index = round(((low + high) / 2 - origin) / pitch)
+    return any(low - 0.04 <= origin + k * pitch <= high + 0.04 for k in (index - 1, index, index + 1))
+
+
+real = []
+for marker in markers:
+    box = re.match(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", marker[-1])
+    if box is None:
+        fail(f"marker without a box: {marker}")
+    left, bottom, right, top = (float(value) for value in box.groups())
+    if not (near_tile_edge(left, right, tile_x) or near_tile_edge(bottom, top, tile_y)):
+        real.append(marker)
+print(f"ECO-CHECK window ({x0 / dbu:.3f} {y0 / dbu:.3f}) ({x1 / dbu:.3f} {y1 / dbu:.3f}): "
+      f"{len(markers)} markers, {len(markers) - len(real)} at the checker's tile edges")
+for marker in real[:50]:
+    print("ECO-CHECK  " + "  ".join(marker))
+if real:
+    fail("markers in the ECO window")
