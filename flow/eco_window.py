@@ -83,12 +83,15 @@ for inst in block.getInsts():
         changed.append(inst)
 
 touched = {}
+new_pins = set()
 for net in block.getNets():
     if net.isSpecial():
         continue
     old = ref_block.findNet(net.getName())
-    if old is None or old.getITermCount() != net.getITermCount() or pin_names(old) != pin_names(net):
+    old_pins = set() if old is None else pin_names(old)
+    if old is None or old.getITermCount() != net.getITermCount() or old_pins != pin_names(net):
         touched[net.getName()] = net
+        new_pins |= pin_names(net) - old_pins
 for inst in changed:
     for iterm in inst.getITerms():
         net = iterm.getNet()
@@ -182,62 +185,192 @@ report(f"window ({x0 / dbu:.3f} {y0 / dbu:.3f}) ({x1 / dbu:.3f} {y1 / dbu:.3f}),
 # =============================================================================
 # Scratch copy
 # =============================================================================
-# Every untouched net that lies wholly in the window stays a routed net with
-# its guides, so the router can move it where it must. Every other net
-# becomes special, with its wires in reach of the window as special wires,
-# so it is a fixed shape and its pins need no access points.
-free = 0
-held_nets = 0
-shapes = 0
+# An untouched net stays a routed net, free to move where the router must,
+# only when it lies wholly in the window and some pin or wire of it comes
+# within ECO_FREE_REACH of a touched guide or a changed cell. Every other
+# net becomes special, with its wires in reach of the window as special
+# wires, so it is a fixed shape and its pins need no access points.
+FREE_REACH = float(os.environ.get("ECO_FREE_REACH", "1.0"))
+KEEP_REACH = float(os.environ.get("ECO_KEEP_REACH", "1.0"))
+bucket = 2 * step_x
+
+
+class Region:
+    """Boxes on a coarse grid, for quick overlap tests."""
+
+    def __init__(self, reach):
+        self.reach = int(reach * dbu)
+        self.boxes = {}
+
+    def keys(self, low_x, low_y, high_x, high_y):
+        for i in range((low_x - x0) // bucket, (high_x - x0) // bucket + 1):
+            for j in range((low_y - y0) // bucket, (high_y - y0) // bucket + 1):
+                yield i, j
+
+    def add(self, box):
+        grown = (box[0] - self.reach, box[1] - self.reach, box[2] + self.reach, box[3] + self.reach)
+        for key in self.keys(*grown):
+            self.boxes.setdefault(key, []).append(grown)
+
+    def meets(self, box):
+        low_x, low_y, high_x, high_y = box
+        return any(not (high_x < other[0] or low_x > other[2] or high_y < other[1] or low_y > other[3])
+                   for key in self.keys(low_x, low_y, high_x, high_y) for other in self.boxes.get(key, ()))
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape
+
+
+# Nearness is taken per layer: a wire or a via end counts only against
+# guides on its own layer, and a cell pin only against the changed cells
+# and the pins that the ECO moved to a touched net. The other pins of a
+# touched net keep their neighbours, so their access is as before.
+near = {}
+
+
+def add_near(layer, box):
+    near.setdefault(layer, Region(FREE_REACH)).add(box)
+
+
+def is_near(layer, box):
+    return layer in near and near[layer].meets(box)
+
+
+def corners(box):
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def shape_boxes(wire):
+    """Layers and box of every shape of a wire, a via with both its layers."""
+    boxes = []
+    for shape in wire_shapes(wire):
+        item = shape.shape
+        if item.isVia():
+            via = item.getTechVia() or item.getVia()
+            layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+        else:
+            layers = (item.getTechLayer().getName(),)
+        boxes.append((layers, corners(item.getBox())))
+    return boxes
+
+
+for net in touched.values():
+    for guide in net.getGuides():
+        add_near(guide.getLayer().getName(), corners(guide.getBox()))
+    for iterm in net.getITerms():
+        if f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" in new_pins:
+            add_near("pin", corners(iterm.getBBox()))
+for inst in changed:
+    add_near("pin", corners(inst.getBBox()))
+
+free_nets = set()
 for net in block.getNets():
     if net.isSpecial() or net.getName() in touched:
         continue
     wire = net.getWire()
-    pins_inside = net.getBTermCount() == 0 and all(inside(iterm.getBBox(), window) for iterm in net.getITerms())
-    if pins_inside and wire is not None:
-        points = wire_points(wire)
-        if all(x0 <= x <= x1 and y0 <= y <= y1 for x, y in points):
-            free += 1
-            continue
+    if wire is None or net.getBTermCount() or not all(inside(iterm.getBBox(), window) for iterm in net.getITerms()):
+        continue
+    if not all(x0 <= x <= x1 and y0 <= y <= y1 for x, y in wire_points(wire)):
+        continue
+    boxes = shape_boxes(wire)
+    if (any(is_near("pin", corners(iterm.getBBox())) for iterm in net.getITerms())
+            or any(is_near(layer, box) for layers, box in boxes for layer in layers)):
+        free_nets.add(net.getName())
+
+held_nets = 0
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in touched or net.getName() in free_nets:
+        continue
+    wire = net.getWire()
     net.clearGuides()
     net.setSpecial()
     if wire is None:
         continue
-    near = any(meets(iterm.getBBox(), outer) for iterm in net.getITerms())
-    if not near:
-        near = any(outer.xMin() <= x <= outer.xMax() and outer.yMin() <= y <= outer.yMax()
-                   for x, y in wire_points(wire))
-    if near:
+    reached = any(meets(iterm.getBBox(), outer) for iterm in net.getITerms())
+    if not reached:
+        reached = any(outer.xMin() <= x <= outer.xMax() and outer.yMin() <= y <= outer.yMax()
+                      for x, y in wire_points(wire))
+    if reached:
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                if item.isVia():
-                    via = item.getTechVia() or item.getVia()
-                    odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
-                else:
-                    box = item.getBox()
-                    odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(),
-                                      box.xMax(), box.yMax(), "NONE")
-                shapes += 1
+        for shape in wire_shapes(wire):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                odb.dbSBox_create(swire, via, shape.point.getX(), shape.point.getY(), "NONE")
+            else:
+                box = item.getBox()
+                odb.dbSBox_create(swire, item.getTechLayer(), box.xMin(), box.yMin(),
+                                  box.xMax(), box.yMax(), "NONE")
+            shapes += 1
         held_nets += 1
     odb.dbWire_destroy(wire)
-report(f"{free} untouched nets free to move, {held_nets} held as {shapes} special shapes")
+report(f"{len(free_nets)} untouched nets free to move, {held_nets} held as {shapes} special shapes")
 
 catalogs = {}
 for inst in block.getInsts():
     name = inst.getMaster().getName()
     catalogs[name] = max(catalogs.get(name, 0), inst.getPinAccessIdx() + 1)
 
+# Only cells with a routed pin stay. The router computes access patterns
+# per class of like cells, so a held cell of the same class as a routed one
+# would cost it a pattern too. Every other cell becomes blockages: its
+# M2 obstructions (flops, clock gates) in the window, and its M1 pins and
+# obstructions within ECO_KEEP_REACH of a routed cell, where access vias land.
+live = set(inst.getName() for inst in changed)
+for name in list(touched) + list(free_nets):
+    for iterm in block.findNet(name).getITerms():
+        live.add(iterm.getInst().getName())
+keep = Region(KEEP_REACH)
+for name in live:
+    keep.add(corners(block.findInst(name).getBBox()))
+
+
+def place(inst, box):
+    master = inst.getMaster()
+    left, bottom = inst.getBBox().xMin(), inst.getBBox().yMin()
+    xs = (box.xMin(), box.xMax())
+    ys = (box.yMin(), box.yMax())
+    orient = inst.getOrient()
+    if orient in ("MY", "R180"):
+        xs = (master.getWidth() - xs[1], master.getWidth() - xs[0])
+    if orient in ("MX", "R180"):
+        ys = (master.getHeight() - ys[1], master.getHeight() - ys[0])
+    elif orient not in ("R0", "MY"):
+        fail(f"instance {inst.getName()} has orientation {orient}")
+    return left + xs[0], bottom + ys[0], left + xs[1], bottom + ys[1]
+
+
 removed = 0
+blockages = 0
 for inst in list(block.getInsts()):
-    if not meets(inst.getBBox(), outer):
-        odb.dbInst_destroy(inst)
-        removed += 1
+    if inst.getName() in live:
+        continue
+    if meets(inst.getBBox(), outer):
+        master = inst.getMaster()
+        close = keep.meets(corners(inst.getBBox()))
+        boxes = list(master.getObstructions())
+        if close:
+            for mterm in master.getMTerms():
+                if mterm.getSigType() not in ("POWER", "GROUND"):
+                    for mpin in mterm.getMPins():
+                        boxes += list(mpin.getGeometry())
+        for box in boxes:
+            layer = box.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING" or (layer.getRoutingLevel() < 2 and not close):
+                continue
+            odb.dbObstruction_create(block, layer, *place(inst, box))
+            blockages += 1
+    odb.dbInst_destroy(inst)
+    removed += 1
+
 # The router writes its new access points into the stored catalog and
 # crashes there (dbITerm::setAccessPoint) when old and new entries meet, so
 # the scratch copy starts with none and the router computes its own.
@@ -250,9 +383,48 @@ for inst in block.getInsts():
     for iterm in inst.getITerms():
         iterm.clearPrefAccessPoints()
 
+# The rails' via arrays run the whole row (13,021 cuts each), and every
+# router tile loads every cut of the arrays that cross it. Each array is cut
+# down to the columns in reach of the window.
+cropped = 0
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in list(swire.getWires()):
+            via = sbox.getBlockVia() if sbox.isVia() else None
+            if via is None or not via.hasParams():
+                continue
+            params = via.getViaParams()
+            count = params.getNumCutCols()
+            pitch = params.getXCutSize() + params.getXCutSpacing()
+            x, y = sbox.getViaXY()
+            first_x = x - (count - 1) * pitch // 2
+            low = max(0, (outer.xMin() - first_x) // pitch)
+            high = min(count - 1, (outer.xMax() - first_x) // pitch + 1)
+            if low == 0 and high == count - 1:
+                continue
+            if low > high:
+                odb.dbSBox_destroy(sbox)
+                continue
+            name = f"{via.getName()}_{high - low + 1}"
+            part = block.findVia(name)
+            if part is None:
+                part = odb.dbVia_create(block, name)
+                if via.getViaGenerateRule() is not None:
+                    part.setViaGenerateRule(via.getViaGenerateRule())
+                params.setNumCutCols(high - low + 1)
+                part.setViaParams(params)
+            center = first_x + (low + high) * pitch // 2
+            odb.dbSBox_create(swire, part, center, y, sbox.getWireShapeType())
+            odb.dbSBox_destroy(sbox)
+            cropped += 1
+report(f"{cropped} rail via arrays cut down to the window")
+
 block.setDieArea(window)
 grid.resetGrid()
 grid.addGridPatternX(x0, (x1 - x0) // step_x, step_x)
 grid.addGridPatternY(y0, (y1 - y0) // step_y, step_y)
 odb.write_db(block.getDataBase(), WINDOW_DB)
-report(f"{removed} instances out of reach removed, written {WINDOW_DB}")
+report(f"{removed} instances without a routed pin removed, {blockages} blockages in their place, "
+       f"written {WINDOW_DB}")
