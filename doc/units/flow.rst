@@ -921,7 +921,8 @@ against 422 at the tile edges of the 1.0 block.
 
 Before the window was limited this way, every untouched net that lay wholly in the
 window was free (11,318 nets) and every cell in reach of it stayed (67,267 cells). Pin
-access then took 232 s, and the first marker step was stopped after 13.4 minutes.
+access then took 232 s, and the route was stopped in its first marker step after 13.4
+minutes.
 
 The router's cost is set by the window's tiles more than by its nets. Every tile is
 built and checked in the sweep, at about 4 thread-seconds a tile, and each repair step
