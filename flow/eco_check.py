@@ -9,8 +9,9 @@ import odb
 import openroad
 
 IN_DB   = os.environ["IN_DB"]
-BOX     = os.environ["ECO_NETS"] + ".window"
+BOX     = os.environ.get("ECO_CHECK_BOX") or os.environ["ECO_NETS"] + ".window"
 REPORT  = os.environ["ECO_CHECK_REPORT"]
+NETS    = os.environ.get("ECO_CHECK_NETS", "")
 REACH   = float(os.environ.get("ECO_WINDOW_REACH", "2.0"))
 
 
@@ -30,8 +31,14 @@ design = openroad.Design(tech)
 design.readDb(IN_DB)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+# The box holds every window of the stage, one a line, and the check
+# covers their union.
 with open(BOX) as handle:
-    x0, y0, x1, y1 = (int(value) for value in handle.read().split())
+    boxes = [[int(value) for value in line.split()] for line in handle if line.strip()]
+if not boxes or any(len(box) != 4 for box in boxes):
+    fail(f"no window in {BOX}")
+x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
 
 # The whole block's check needs more memory than an ECO session may take
 # (over 14 GB at 4 threads), so the checker sees the window and every shape
@@ -108,5 +115,19 @@ print(f"ECO-CHECK window ({x0 / dbu:.3f} {y0 / dbu:.3f}) ({x1 / dbu:.3f} {y1 / d
       f"{len(markers)} markers, {len(markers) - len(real)} at the checker's tile edges")
 for marker in real[:50]:
     print("ECO-CHECK  " + "  ".join(marker))
+
+# Signal nets at the real markers, for a repair pass
+repair = set()
+for marker in real:
+    for source in marker[1].split() if len(marker) > 2 else ():
+        if source.startswith("net:"):
+            net = block.findNet(source[4:])
+            if net is not None and not net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK"):
+                repair.add(net.getName())
+if NETS:
+    with open(NETS, "w") as handle:
+        for name in sorted(repair):
+            handle.write(name + "\n")
 if real:
+    print(f"ECO-CHECK {len(repair)} signal nets at the markers")
     fail("markers in the ECO window")

@@ -106,6 +106,61 @@ for name in moved:
     print(f"ECO-SPLICE moved {name}")
 
 # =============================================================================
+# Access points of the new cells
+# =============================================================================
+# A cell that the ECO added has no stored access pattern, and the router's
+# repair path (detailed_route -no_pin_access) aborts on it. The router
+# computes one pattern per class of cells with one master, orientation and
+# track offsets, so a new cell takes the pattern index and the preferred
+# access points of a placed cell of its class.
+patterns = {}
+for grid in block.getTrackGrids():
+    layer = grid.getTechLayer()
+    if layer.getDirection() == "VERTICAL":
+        steps = [("x", grid.getGridPatternX(i)[2]) for i in range(grid.getNumGridPatternsX())]
+    else:
+        steps = [("y", grid.getGridPatternY(i)[2]) for i in range(grid.getNumGridPatternsY())]
+    patterns[layer.getRoutingLevel()] = steps
+
+pin_levels = {}
+
+
+def access_class(inst):
+    master = inst.getMaster()
+    if master.getName() not in pin_levels:
+        levels = [box.getTechLayer().getRoutingLevel() for mterm in master.getMTerms()
+                  for mpin in mterm.getMPins() for box in mpin.getGeometry() if box.getTechLayer() is not None]
+        pin_levels[master.getName()] = (min(levels), max(levels)) if levels else (0, -1)
+    low, high = pin_levels[master.getName()]
+    x, y = inst.getLocation()
+    offsets = tuple((x if axis == "x" else y) % step
+                    for level in range(low, high + 2) for axis, step in patterns.get(level, []))
+    return master.getName(), inst.getOrient(), offsets
+
+
+bare = [inst for inst in block.getInsts()
+        if inst.getPinAccessIdx() < 0 and inst.getMaster().getType() == "CORE"
+        and any(mterm.getSigType() not in ("POWER", "GROUND") for mterm in inst.getMaster().getMTerms())]
+wanted = {access_class(inst) for inst in bare}
+members = {}
+for inst in block.getInsts():
+    if inst.getPinAccessIdx() >= 0 and inst.getMaster().getType() == "CORE":
+        key = access_class(inst)
+        if key in wanted:
+            members.setdefault(key, inst)
+for inst in bare:
+    member = members.get(access_class(inst))
+    if member is None:
+        fail(f"instance {inst.getName()} has no placed cell of its access class")
+    inst.setPinAccessIdx(member.getPinAccessIdx())
+    for iterm, model in zip(inst.getITerms(), member.getITerms()):
+        iterm.clearPrefAccessPoints()
+        for point in model.getPrefAccessPoints():
+            iterm.setAccessPoint(point.getMPin(), point)
+    print(f"ECO-SPLICE access of {inst.getName()} from {member.getName()}, pattern {member.getPinAccessIdx()}")
+report(f"{len(bare)} new cells given stored access points")
+
+# =============================================================================
 # Fill and write
 # =============================================================================
 design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")

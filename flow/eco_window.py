@@ -9,7 +9,8 @@ import odb
 import openroad
 
 IN_DB      = os.environ["IN_DB"]
-REF_DB     = os.environ["REF_DB"]
+REF_DB     = os.environ.get("REF_DB", "")
+REPAIR     = os.environ.get("ECO_REPAIR_NETS", "")
 GUIDED_DB  = os.environ["ECO_GUIDED_DB"]
 WINDOW_DB  = os.environ["ECO_WINDOW_DB"]
 NETS_FILE  = os.environ["ECO_NETS"]
@@ -62,18 +63,31 @@ design.readDb(IN_DB)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-reference = odb.dbDatabase.create()
-odb.read_db(reference, REF_DB)
-ref_block = reference.getChip().getBlock()
-report(f"read {IN_DB} and {REF_DB}")
-
 # =============================================================================
 # Changed instances and nets
 # =============================================================================
 # A net is touched when its pins differ from the reference or when one of its
 # instances is new, moved, turned or of another master. Fillers are left out.
+# A repair pass takes its nets from the file ECO_REPAIR_NETS instead.
 changed = []
-for inst in block.getInsts():
+touched = {}
+new_pins = set()
+if REPAIR:
+    with open(REPAIR) as handle:
+        for name in (line.strip() for line in handle):
+            net = block.findNet(name) if name else None
+            if name and (net is None or net.isSpecial()):
+                fail(f"repair net {name} is not a signal net of {IN_DB}")
+            if name:
+                touched[name] = net
+    report(f"read {IN_DB} and {len(touched)} repair nets from {REPAIR}")
+else:
+    reference = odb.dbDatabase.create()
+    odb.read_db(reference, REF_DB)
+    ref_block = reference.getChip().getBlock()
+    report(f"read {IN_DB} and {REF_DB}")
+
+for inst in block.getInsts() if not REPAIR else ():
     master = inst.getMaster()
     if master.getName().startswith("FILLER"):
         continue
@@ -82,9 +96,7 @@ for inst in block.getInsts():
             or old.getMaster().getName() != master.getName()):
         changed.append(inst)
 
-touched = {}
-new_pins = set()
-for net in block.getNets():
+for net in block.getNets() if not REPAIR else ():
     if net.isSpecial():
         continue
     old = ref_block.findNet(net.getName())
@@ -102,7 +114,8 @@ for net in list(touched.values()):
         print(f"ECO-WINDOW net {net.getName()} has fewer than two pins and is not routed")
         del touched[net.getName()]
 
-odb.dbDatabase.destroy(reference)
+if not REPAIR:
+    odb.dbDatabase.destroy(reference)
 report(f"{len(changed)} changed instances, {len(touched)} touched nets")
 if not touched:
     fail("no touched net")
@@ -185,12 +198,12 @@ report(f"window ({x0 / dbu:.3f} {y0 / dbu:.3f}) ({x1 / dbu:.3f} {y1 / dbu:.3f}),
 # =============================================================================
 # Scratch copy
 # =============================================================================
-# An untouched net stays a routed net, free to move where the router must,
-# only when it lies wholly in the window and some pin or wire of it comes
-# within ECO_FREE_REACH of a touched guide or a changed cell. Every other
-# net becomes special, with its wires in reach of the window as special
-# wires, so it is a fixed shape and its pins need no access points.
-FREE_REACH = float(os.environ.get("ECO_FREE_REACH", "1.0"))
+# Every untouched net is held by default: it becomes special, with its
+# wires in reach of the window as special wires, so it is a fixed shape and
+# its pins need no access points. With ECO_FREE_REACH above 0, an untouched
+# net that lies wholly in the window and has a pin or wire within that
+# reach of a touched guide or a changed cell stays free to move instead.
+FREE_REACH = float(os.environ.get("ECO_FREE_REACH", "0"))
 KEEP_REACH = float(os.environ.get("ECO_KEEP_REACH", "1.0"))
 bucket = 2 * step_x
 
@@ -271,7 +284,7 @@ for inst in changed:
     add_near("pin", corners(inst.getBBox()))
 
 free_nets = set()
-for net in block.getNets():
+for net in block.getNets() if FREE_REACH > 0 else ():
     if net.isSpecial() or net.getName() in touched:
         continue
     wire = net.getWire()
@@ -321,9 +334,9 @@ for inst in block.getInsts():
 
 # Only cells with a routed pin stay. The router computes access patterns
 # per class of like cells, so a held cell of the same class as a routed one
-# would cost it a pattern too. Every other cell becomes blockages: its
-# M2 obstructions (flops, clock gates) in the window, and its M1 pins and
-# obstructions within ECO_KEEP_REACH of a routed cell, where access vias land.
+# would cost it a pattern too. Every other cell becomes blockages: its M2
+# pins and obstructions (scan flops, clock gates) in the window, and its M1
+# and V1 shapes within ECO_KEEP_REACH of a routed cell, where access vias land.
 live = set(inst.getName() for inst in changed)
 for name in list(touched) + list(free_nets):
     for iterm in block.findNet(name).getITerms():
@@ -357,14 +370,15 @@ for inst in list(block.getInsts()):
         master = inst.getMaster()
         close = keep.meets(corners(inst.getBBox()))
         boxes = list(master.getObstructions())
-        if close:
-            for mterm in master.getMTerms():
-                if mterm.getSigType() not in ("POWER", "GROUND"):
-                    for mpin in mterm.getMPins():
-                        boxes += list(mpin.getGeometry())
+        for mterm in master.getMTerms():
+            if mterm.getSigType() not in ("POWER", "GROUND"):
+                for mpin in mterm.getMPins():
+                    boxes += list(mpin.getGeometry())
         for box in boxes:
             layer = box.getTechLayer()
-            if layer is None or layer.getType() != "ROUTING" or (layer.getRoutingLevel() < 2 and not close):
+            if layer is None or layer.getType() not in ("ROUTING", "CUT"):
+                continue
+            if not close and (layer.getType() == "CUT" or layer.getRoutingLevel() < 2):
                 continue
             odb.dbObstruction_create(block, layer, *place(inst, box))
             blockages += 1

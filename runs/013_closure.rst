@@ -63,7 +63,7 @@ this run's took 11.9 minutes, since it had nothing to repair.
 The kit's scan flops carry setup and hold arcs on D that do not depend on SE, so
 case analysis on ``scan_en`` does not remove them, and run 012's mode repair put
 796 hold buffers on shift paths. The shift constraints now hold a false path to the
-D pin of every scan flop (Implementation flow, section 10.4), with
+D pin of every scan flop (Implementation flow, section 9.4), with
 ``make scan-case`` as its proof: under the shift constraints every one of the
 28,903 scan flops has SE at constant 1, and the bad case with ``scan_en`` at 0 is
 rejected. The mode repair's lines before and after are listed below.

@@ -840,114 +840,16 @@ minutes. A check of run 012's final database took over 5 minutes at 2 threads an
 the ECO's first routing iteration (section 8.8). With no marker the stage costs one
 check.
 
-9 Functional ECO
-================
-
-9.1 Routing
------------
-
-A functional ECO adds a few cells in free sites of the routed block, with the filler
-cells under them removed, and changes the pins of a few nets. Only the nets that the
-ECO touched are routed again. A net is touched when its pins differ from those in the
-reference database (the routed 1.0 block) or when one of its cells is new, moved,
-turned or of another master, so a timing repair after the ECO is taken up by the same
-comparison. The detailed router cannot be confined to those nets on the whole block
-(section 8.8), so they are routed in a scratch copy of the block cut down to a window
-around them, and their wires are spliced back. The stage runs the four scripts listed
-below.
-
-====================== ========================================================================
-Script                 Work
-====================== ========================================================================
-``eco_window.py``      touched nets and changed cells; guides of the touched nets from the
-                       incremental global router; the window and its scratch copy
-``eco_route.tcl``      detailed route of the scratch copy in single steps: one incremental
-                       sweep, then up to ``ECO_ROUTE_STEPS`` steps on the tiles with markers
-``eco_splice.py``      wires of the touched nets and of every untouched net that the router
-                       moved, back into the block; filler cells, global connection and the
-                       placement check
-``eco_check.py``       the router's checker on the window of the spliced block
-====================== ========================================================================
-
-The window is the box of the touched nets' guides and pins with a halo of 3 um
-(``ECO_WINDOW_HALO``), on the gcell grid, and it becomes the die of the scratch copy.
-An untouched net stays a routed net only when it lies wholly in the window and some wire
-or via of it comes within 1 um (``ECO_FREE_REACH``) of a touched net's guide on the
-same layer, or one of its pins within 1 um of a changed cell or of a pin that the ECO
-moved. Every other net becomes a special net with its wires as fixed shapes, so the
-router can neither move it nor needs access to its pins. Only the cells with a pin on a
-routed net stay in the scratch copy, since the router computes access for every class
-of like cells that holds one of them. The other cells become blockages, their M2
-obstructions (flops and clock gates) in the whole window and their M1 pins and
-obstructions within 1 um (``ECO_KEEP_REACH``) of a remaining cell, where access vias
-land.
-
-The scratch copy starts with no stored access points. The router writes the points it
-computes into the masters' stored catalog and crashes there when old and new entries
-meet. The router is stepped by hand, because its own schedule rips up every net of a
-tile in its 17th and 25th iterations. An untouched net that the router moves at a
-marker is spliced back with its new wires, and it is counted and named in the log.
-``scripts/compare_routes.py`` then compares the spliced block with the reference. It
-lists the touched nets apart from the untouched nets whose wires changed, and it fails
-on a net with two or more pins that has no wires or whose wires and pins do not form
-one piece.
-
-The figures below are from the ECO of release 1.1 (23 cells, 50 touched nets), at
-4 threads beside other builds.
-
-================================== ============ ========== ============================================
-Step                               Time         Peak RSS   Result
-================================== ============ ========== ============================================
-window and scratch copy            1.8 min      1.4 GB     window 108.3 x 31.4 um, 2,330 untouched nets
-                                                           free, 11,888 held, 4,221 cells of 742,285
-pin access and preparation         77 s                    287 classes of cells, 1,658 pins
-incremental sweep                  3.3 min                 214 router violations
-marker step 1                      5.0 min                 55 router violations
-marker step 2                      9.0 min      4.6 GB     0 router violations
-splice, fill, global connection    26 s         1.5 GB     92 untouched nets moved
-comparison with the reference      65 s         1.3 GB     50 touched nets rewired, 92 untouched nets
-                                                           moved, none unrouted or open
-================================== ============ ========== ============================================
-
-The router's own count missed five markers that its checker then found in the window of
-the spliced block (``eco_check.py``, 53 markers, 48 of them at the checker's tile edges).
-All five lie between an untouched net that the router moved and a held net: corner
-spacing on M3 at (12.834, 55.288) and (67.050, 56.057), and three end-of-line keep-out
-markers on M2 at (71.276, 56.070) to (71.302, 56.088). The router sees the held net of
-each pair as special wires, and the cause in the router was not traced. The window
-check therefore fails the stage. The routing check of the whole block (section 8.10,
-8 threads, 5.5 minutes, 22.5 GB) found the same five markers and 418 at its tile edges,
-against 422 at the tile edges of the 1.0 block.
-
-Before the window was limited this way, every untouched net that lay wholly in the
-window was free (11,318 nets) and every cell in reach of it stayed (67,267 cells). Pin
-access then took 232 s, and the route was stopped in its first marker step after 13.4
-minutes.
-
-The router's cost is set by the window's tiles more than by its nets. Every tile is
-built and checked in the sweep, at about 4 thread-seconds a tile, and each repair step
-builds the tiles with markers again. Two of the touched nets are long by design. The
-detect flag's net runs from a buffer next to its register at the west edge to the ring
-node 84 um away, and the phase net spans 41 um, so the window is 108 by 31 um
-(190 by 55 gcells) whatever the other nets need.
-
-The spliced block carries no stored access points for the new cells. The routing check
-needs none for its check, but its repair routes without pin access, and the router
-then aborts while it reads the guides (``GuideProcessor::coverPins``, an access pattern
-index out of range), whichever nets carry the markers. Until the splice stores the new
-cells' access points, a marker left by the ECO route cannot be repaired by the routing
-check.
-
-10 Constraints
-==============
+9 Constraints
+=============
 
 The constraints are in ps and fF, the units of the kit's Liberty files. Each mode has its
 own file (``fde_func.sdc``, ``fde_shift.sdc``, ``fde_capture.sdc``), which sources the
 shared parts: clocks (``fde_clocks.sdc``), derates (``fde_derates.sdc``), ports
 (``fde_ports.sdc``) and crossings (``fde_crossings.sdc``).
 
-10.1 Clocks
------------
+9.1 Clocks
+----------
 
 The clocks are defined on their ports, as listed below. Setup uncertainty is 3 % of the
 period, hold uncertainty 8 ps.
@@ -964,8 +866,8 @@ scan_clk   10000        300          8           shift, capture
 core_clk and adc_clk stay defined in the test modes because the controllers' own
 registers run on them.
 
-10.2 Modes
-----------
+9.2 Modes
+---------
 
 Each mode holds the test inputs by case analysis and closes one side of each clock
 switch, as listed below. A switch is the cell that merges the two gated clocks of a
@@ -986,8 +888,8 @@ capture   test_mode 1, scan_en 0, test_capture_* 1     scan_clk at both controll
 In capture both controllers are timed as passing their two pulses. A pattern enables one
 domain only, and the crossings between the domains are bounded in any case.
 
-10.3 Ports
-----------
+9.3 Ports
+---------
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF. The
 budgets are counted from the mean clock arrival at the port registers
@@ -1005,8 +907,8 @@ test_*, scan_en, scan_in, scan_out  in, out     scan_clk         5000 (shift, ca
 every data port in shift            in, out     scan_clk         5000
 =================================== =========== ================ =====================
 
-10.4 Exceptions
----------------
+9.4 Exceptions
+--------------
 
 Every exception is listed below with its reason. The mode constraints hold no clock
 group, and one false path covers setup, on the scan flops' D pins in shift.
@@ -1031,7 +933,7 @@ registers to their scan gate enables; no hold                    while the teste
 false path to the D pin of every scan flop      shift            scan_en holds every SE pin at 1, so
                                                                  D is never sampled; the kit's D arcs
                                                                  ignore SE (``make scan-case``)
-disabled arcs at the clock switches             shift, capture   section 10.2
+disabled arcs at the clock switches             shift, capture   section 9.2
 case analysis 0 on the scan gate enables        func             the state machines and the ring mux
                                                                  hold the scan gates shut
 =============================================== ================ =======================================
@@ -1039,14 +941,14 @@ case analysis 0 on the scan gate enables        func             the state machi
 The ring registers run on scan_clk in capture, so the ring crossings are bounded against
 scan_clk there.
 
-10.5 Derates
-------------
+9.5 Derates
+-----------
 
 Cells and nets are derated by 5 % early and late. The SRAMs and register files have a
 typical view only, so their cell delays are derated by 10 %. Timing figures that rest on
 the SRAMs are estimates.
 
-11 Checks
+10 Checks
 =========
 
 The flow's own checks are listed below. Each fails on a bad input, and each fails if it
@@ -1091,7 +993,7 @@ The bad case is a small DEF with a square outline, a turned SRAM, an SRAM off th
 edge, two SRAMs out of order, a pin on the wrong edge, two SLVT cells of three and no
 chain. ``make fpcheck-bad`` passes only if both checks reject it for those reasons.
 
-12 Hand-off views
+11 Hand-off views
 =================
 
 The views for chip integration are written from the final database into
@@ -1135,10 +1037,10 @@ late delay only. Their SRAM arcs rest on the SRAMs' typical view, so figures tak
 them are estimates. ``make views-check`` reads every view back, and the differences it
 finds are listed in the integration datasheet (``doc/integration.rst``).
 
-13 Sign-off run
+12 Sign-off run
 ===============
 
-``make signoff`` builds the block from synthesis to GDS, and then starts ``signoff run
+``make signoff-1.0`` builds the block from synthesis to GDS, and then starts ``signoff run
 signoff/fde.toml --record``, which writes the run's figures to ``runs/signoff.csv``. The
 command reads none of the files that the views or the project's own checks write, so
 they run beside it. The command gets all but three of ``NUM_THREADS``, and the views,
@@ -1150,3 +1052,67 @@ and the scan shift simulation of the final netlist. Every step runs even when on
 before it fails, the command's log is printed at the end, and the target fails if any
 step did. ``signoff/fde.toml`` names the files under ``build/fde``, so the target
 refuses any other ``BUILD``.
+``make signoff`` signs off the current release, 1.1, which section 13 describes.
+
+13 Functional ECO
+=================
+
+Release 1.1 adds the status register ``st_sync`` (address 0x22, section 4 of the interface
+document) to the routed release 1.0 block as an ECO. The stages of sections 1 to 12 stay
+as they are and rebuild the release 1.0 database in ``build/fde`` byte for byte, and
+``make release-1.0-check`` compares its SHA-256 sums and those of both netlists with
+``eco/release_1.0.sha256``. The ECO's stages read that database and write
+``build/eco1``. The RTL, model and bench changes are patches in ``eco/st_sync``, which
+``flow/eco_source.py`` applies to a copy of the sources in ``build/eco1/src`` before it
+regenerates the bench's cases there with the patched generator.
+
+13.1 Gate-level patch
+---------------------
+
+The patch is written by hand in ``eco/st_sync/gates.py`` as a list of cells with their
+pin connections, the existing pins that move to new nets, and the register that each
+new flop follows on its clock leaf and scan chain. It adds 23 cells to the adc side and
+the ring side of the status handshake and to the read mux. The cells are listed below.
+
+=========================== ======= ========================================================
+Group                       Cells   Function
+=========================== ======= ========================================================
+source buffers              2       ``sync_phase`` and the detect flag, each buffered at its
+                                    register, so that the front end and ``adc_detect``
+                                    keep their loads and the buffers drive the long wires
+reply register, adc domain  8       ``reply_status[33:32]``, each a scan flop, an inverter
+                                    for Q, a load gate and a hold multiplexer (AO21)
+status register, ring       6       ``status[33:32]``, each a scan flop, a keep gate and an
+                                    OA211 that loads, holds and clears
+read mux                    7       address 0x22 decoded from the byte register, and an
+                                    OR into the D input of ``read_hold[1:0]``
+=========================== ======= ========================================================
+
+The new registers carry the names that synthesis gives them in the patched RTL
+(``u_ring.u_adc_cross.reply_status[32]_reg`` and so on), so the sign-off command's
+equivalence check pairs them with the synthesized patched RTL (``build/eco1/1_synth.v``,
+made by ``flow/synth.tcl`` from the copy). The existing read mux gives zero at 0x22, so
+the new term is ORed into ``read_hold[1:0]``'s next state behind the existing logic, and
+the two D pins move to the OR gates' outputs. A net and a cell must not share a name,
+because Yosys refuses such a netlist.
+
+13.2 Placement, clocks and scan
+-------------------------------
+
+``flow/eco_apply.py`` places the patch on the release 1.0 final database. A new cell
+goes only onto sites that filler cells hold, so no placed cell moves and the halos, pin
+channels and blockages that the flow kept free stay free. Each cell is drawn to the
+centre of its nets, each net counting once at the centre of its other pins, over eight
+rounds in which the new cells move together (clock nets and nets of more than 40 pins
+left out), and then put on the nearest free span in the order of the patch. The two
+source buffers stand at their registers and the reply load gates at the reply
+registers, so that the long wires are driven by buffers. The filler cells under the new
+cells are removed and named in ``build/eco1/1_apply.json``, and the gaps are filled
+again after routing.
+
+Each new flop joins the clock leaf and the scan enable net of the register that it
+follows, which is a register of its own domain next to it, and takes that register's
+place in the scan chain: the register's QN feeds the new flop's SI, and the new flop's
+QN feeds what the register fed. The stage walks back along the scan inputs to find
+each chain, adds the new flops to the chain lengths of the scan stage's record, and
+writes the result in the same format for the shift simulation.
