@@ -1116,3 +1116,93 @@ place in the scan chain: the register's QN feeds the new flop's SI, and the new 
 QN feeds what the register fed. The stage walks back along the scan inputs to find
 each chain, adds the new flops to the chain lengths of the scan stage's record, and
 writes the result in the same format for the shift simulation.
+
+13.3 Routing
+------------
+
+Only the nets that the ECO touched are routed. A net is touched when its pins differ
+from those in the reference database (the release 1.0 final database) or when one of its
+cells is new, moved, turned or of another master, so a timing repair after the ECO is
+taken up by the same comparison. The detailed router cannot be confined to chosen nets
+of the whole block, so the nets are routed in a scratch copy of the block cut down to a
+window around them, and their wires are spliced back. ``flow/eco_route.sh`` runs the
+scripts listed below once for each pass.
+
+====================== ========================================================================
+Script                 Work
+====================== ========================================================================
+``eco_window.py``      touched nets and changed cells; guides of the touched nets from the
+                       incremental global router; the window and its scratch copy
+``eco_route.tcl``      detailed route of the scratch copy in single steps: one incremental
+                       sweep, then up to ``ECO_ROUTE_STEPS`` steps on the tiles with markers
+``eco_splice.py``      the window's wires back into the block; stored access points of the
+                       new cells; filler cells, global connection and the placement check
+``eco_check.py``       the router's checker on the windows of the spliced block
+``compare_routes.py``  nets whose wires differ from the reference, after the last pass
+====================== ========================================================================
+
+The window is the box of the touched nets' guides and pins with a halo of 3 um
+(``ECO_WINDOW_HALO``), on the gcell grid, and it becomes the die of the scratch copy.
+Every untouched net is held. It becomes a special net with its wires as fixed shapes,
+so the router can neither move it nor needs access to its pins. Only the cells with a
+pin on a touched net stay in the scratch copy, since the router computes access for
+every class of like cells that holds one of them. The other cells become blockages:
+their M2 pins and obstructions (scan flops and clock gates) in the whole window, and
+their M1 and V1 shapes within 1 um (``ECO_KEEP_REACH``) of a remaining cell, where
+access vias land. ``ECO_FREE_REACH`` above 0 leaves untouched nets near the touched
+guides free to move instead, which the earlier trials used.
+
+The scratch copy starts with no stored access points, because the router writes the
+points it computes into the masters' stored catalog and crashes there when old and new
+entries meet. The router is stepped by hand, because its own schedule rips up every net
+of a tile in its 17th and 25th iterations.
+
+The router does not see every rule between its wires and the held special wires. Its
+count reaches 0 while its checker, run on the spliced block, still finds corner spacing
+markers on M2 and M3 between a touched net and a held net. A held net that crosses a
+new cell's M2 pins is shorted to it, and only moving that net can clear the short. The
+window check therefore decides the stage. When it finds markers away from its tile
+edges (the rule of section 8.10), the signal nets at them, held nets among them, become
+the nets of another pass with its own window, at most ``ECO_REPAIR_PASSES`` more times.
+Every untouched net that a pass moves is counted and named by the comparison.
+
+A new cell has no stored access pattern, and the routing check's repair (section 8.10)
+routes without pin access, so the router aborted on the new cells while reading the
+guides (``GuideProcessor::coverPins``). The router computes one pattern for each class
+of cells with one master, orientation and track offsets. The splice therefore gives each
+new cell the pattern index and the preferred access points of a placed cell of its class,
+and it fails when a class has no placed cell.
+
+The figures below are from the ECO of release 1.1 (23 cells, 50 touched nets), at
+8 threads beside other builds.
+
+Each pass is listed with its window, its route and the markers that the window check
+found in it.
+
+====== ================ ========= ================ =============== =========================
+Pass   Window (gcells)  Nets      Window copy      Route           Real markers after pass
+====== ================ ========= ================ =============== =========================
+1      190 x 55         50        85 s             115 s           21 (28 signal nets)
+2      57 x 52          28        65 s             75 s            10 (15 signal nets)
+3      56 x 43          15        90 s             213 s           8 (10 signal nets)
+4      79 x 43          10        113 s            68 s            7 (13 signal nets)
+====== ================ ========= ================ =============== =========================
+
+In the first pass, pin access took 11 s for 85 classes of cells (493 pins), the sweep
+left 81 router violations and three marker steps left none, and the splice moved no
+untouched net. Each pass's splice took about 27 s and its window check about 4.5 minutes
+(6.9 GB). The whole stage took 38.1 minutes with a peak of 7.7 GB, and it failed, since
+7 corner spacing markers on M2 to M4 were left after the fourth pass. The comparison of
+the fourth pass's database with the reference found the 50 touched nets rewired, 30
+untouched nets moved by the repair passes, and no net unrouted or open. The routing
+check of the whole block on the second pass's database (8 threads, 10.3 minutes for the
+check, 22.1 GB) found the same 10 markers as the window check and 424 at its tile
+edges. Its repair then read the guides of the new cells without error and started to
+route, and it was stopped there to keep the machine's memory free.
+
+The repair passes shrink the markers but do not clear them, because each pass meets
+the same limit of the router against the nets it holds. The stage therefore does not yet
+meet its goal of a clean window check. Leaving the neighbours of the marker nets free in
+the repair passes (``ECO_FREE_REACH``), so that both sides of each corner are routed
+nets, was not tried on this ECO, and neither was the routing check's own repair run to
+its end on the spliced block.
