@@ -710,10 +710,9 @@ The same trial showed a fault of the repair sessions. In func, ``repair_design``
 changed no cell, yet the worst hold slack at FF read -10.7 ps before it and +4.1 ps
 after it (SS 26.0 and 26.8 ps). The session's parasitics are therefore no longer the
 extracted ones after ``repair_design``, so the swaps and repairs that follow it work
-on other figures than the ones that decided to repair. The stage's decision to keep
-its input rests on the figure sessions, which run no repair and are not affected, and
-no run so far has used the repair branch on a routed block. The cause in OpenROAD was
-not traced, and the branch is not changed yet.
+on other figures than the ones that decided to repair. No run so far has used the
+repair branch on a routed block. Section 8.11 gives the cause and the script that
+replaces the branch for an ECO on the release block.
 
 The stages' settings are listed below.
 
@@ -839,6 +838,140 @@ minutes. A check of run 012's final database took over 5 minutes at 2 threads an
 16 GB, which the stage needs twice when it repairs. The repair's sweep is of the size of
 the ECO's first routing iteration (section 8.8). With no marker the stage costs one
 check.
+
+8.11 Timing ECO on extracted parasitics
+---------------------------------------
+
+``flow/eco_timing.tcl`` times and repairs the routed block of a functional ECO on
+extracted parasitics, in place of the repair branch of ``flow/eco.tcl``, which stays as
+release 1.0 built it. It keeps the sessions of section 8.8 (one mode a session, one
+extraction a database) and the margins of the routed timing ECO (setup 0 ps, hold
+0 ps, port 0 ps, slew and capacitance 0 %). Its steps are listed below. Routing is not
+part of it: each repair session writes its database and a list of the instances and
+nets that it changed (``<mode>.changes``), which the incremental router reads. The
+rules stand in ``flow/eco_timing.mk``, where ``make eco-timing`` takes the ECO build's
+``1_apply.odb`` to ``2_timing.odb``.
+
+====== ============ ========================================================================
+Step   Session      Work
+====== ============ ========================================================================
+1      extract      SPEF of the database, as in the final stage, in a session that writes
+                    nothing else
+2      report       slack of one mode at SS, TT and FF and a line ``ECO <mode>: meets its
+                    margins`` or ``needs repair``, the three modes side by side
+3      repair       design rules, threshold voltage swaps, sizing, then buffers, in each mode
+                    that needs repair, in the order shift, capture, func, each on an
+                    extraction of the database before it
+====== ============ ========================================================================
+
+A repair session first repairs slew and capacitance (``repair_design``). Every cell on a
+path that misses setup at SS then goes one threshold voltage faster, and every cell on a
+path that misses hold one slower where its setup slack allows it, as in section 8.8.
+These swaps keep every wire and its extraction. In func, setup is then repaired at SS by
+sizing alone, with buffering, cloning, pin swaps and buffer removal skipped. Hold is
+then repaired at FF and TT with buffers, twice, and in func setup at SS with buffers.
+The kit's Liberty files carry no cell footprints, and its sizes of one cell differ in
+width, so a resized cell counts as moved. Only new and resized cells are legalized, the
+others being locked. Every net whose pins changed or moved loses its wires and is
+listed for the router, and so is every new, resized or swapped instance.
+
+8.12 Parasitics of the ECO sessions
+-----------------------------------
+
+The fault of the repair branch reported in section 8.8 has two causes in OpenROAD 26Q2.
+First, ``read_spef -corner`` gives each corner new parasitics that hold only the nets of
+the SPEF, so the placement estimate that ``flow/eco.tcl`` makes before it is dropped and
+a net without wires is timed with its pin capacitance alone. Second,
+``estimate_parasitics`` sets the resizer's parasitics source to placement, and
+``repair_design`` then estimates every net that it finds without a reduced model, which
+are exactly the nets without extraction. In the trial of section 8.8, func read a
+database on which the shift repair had left 14 nets without wires, so its hold buffers
+were timed without wire until ``repair_design`` estimated their nets. With every net
+extracted, the frozen order changes nothing (release block, func, FF hold +1.2 ps before
+and after ``repair_design``). Under a parasitics source, a swap also puts the cell's nets
+on the resizer's list of nets to estimate again, and ``repair_design`` directly after
+one swap stops on that list (EST-0104).
+
+``flow/eco_timing.tcl`` never runs ``estimate_parasitics``. The SPEF is read once for
+each corner, and each net that it misses or reaches only in part
+(``report_parasitic_annotation``) gets a placement estimate of its own
+(``est::estimate_parasitic_net``). Such nets are those without wires and those whose
+old wires end short of pins that a gate change gave them. After every step that changes
+the netlist each net whose pins changed gets one, and after legalization each net of a
+moved cell, and the delays are then found again from scratch. A net thus keeps its extraction for as long as
+it keeps its wires, through any swap. The estimator finds its block only in
+``estimate_parasitics`` or in a resizer command, and the single net estimate crashes
+without it. Each session therefore first runs ``repair_clock_nets`` before any
+constraint is read, which has no clock to repair and leaves the resizer without a
+parasitics source (EST-0027). A hold repair in that place does not serve, because on the
+release block, whose guides are stored, ``repair_timing`` sets a parasitics source, and
+``repair_design`` then stopped on RSZ-0074.
+
+``repair_timing`` sets that source in the repair session too, after the swaps. The
+release block's figures stayed equal after it, so it does not replace the extraction,
+but nets that its own moves touch are estimated by the resizer from then on. Within one
+``repair_timing`` call, a net that the call makes has no parasitics until the call ends.
+
+The check (``make eco-timing-check``, rules in ``flow/eco_timing.mk``) compares each
+repair session's figures after ``repair_design`` with a report session's on a fresh
+extraction of the same database, in every mode and at every corner. It fails on a
+difference over 0.1 ps, on a missing figure or on an error in a log. It runs on a copy
+of the release database (final) and on that copy with the wires of three nets removed
+(unwired, ``tests/cases/eco_timing``), the nets of the worst hold paths at FF in the core
+and the adc domain and of one ring input, as a repair session leaves them. The figures
+below are the worst slack in ps of both sessions on the release database, which
+agree in every row, and every total negative slack is 0. The sessions ran the script
+of commit a65a852, and each repair session then stopped after it had written its
+database with a Tcl error (``invalid command name "block"``), which the check counts
+as a failure. The script now ends the repair session with ``exit``, and its parasitics
+step also estimates nets that the SPEF reaches in part. With them, the report sessions
+of the unwired case estimated the 3 nets and read FF hold +1.8 ps in every mode (setup
+as on the release database). On the ECO build's ``1_apply.odb`` the func report session
+estimated 49 nets (23 without wires, the others with old wires short of new pins) and
+read the release figures. Neither change has yet been through the whole check.
+
+====== ======== ========= ======== ========
+Case   Mode     Corner    Setup    Hold
+====== ======== ========= ======== ========
+final  shift    SS        +377.3   +25.5
+final  shift    TT        +498.7   +11.5
+final  shift    FF        +558.2   +1.2
+final  capture  SS        +25.3    +22.6
+final  capture  TT        +265.7   +11.5
+final  capture  FF        +389.7   +1.2
+final  func     SS        +25.3    +25.5
+final  func     TT        +265.7   +11.5
+final  func     FF        +389.7   +1.2
+====== ======== ========= ======== ========
+
+``make eco-timing-check-bad`` runs the same comparison on ``flow/eco.tcl``'s own report
+and repair sessions in func on the unwired case, and it fails as it must. The frozen
+report session times the three nets without wire, and its repair session, with no cell
+changed, reads the other figures after ``repair_design``:
+
+.. code-block:: text
+
+   FAIL func SS hold WNS: -18.9 ps in the report session, 25.5 ps after swaps
+   FAIL func TT hold WNS: -19.9 ps in the report session, 11.5 ps after swaps
+   FAIL func FF hold WNS: -18.0 ps in the report session, 1.8 ps after swaps
+   bad input rejected as expected (exit 1)
+
+The frozen report session thus finds func in need of repair where the estimates show
+that it meets its margins.
+
+The sessions' minutes at one thread each, beside a 12-thread rebuild, are listed below.
+
+========================== ============ ==========
+Session                    Minutes      Threads
+========================== ============ ==========
+extract                    1.1          1
+report, each mode          6.9 to 8.4   1
+repair, each mode          10.7 to 13.3 1
+========================== ============ ==========
+
+The repair branch's buffers, sizing and legalization did nothing in these runs, since
+both cases meet every margin. Its estimates after a step that changes nets, the change
+lists and a repair that needs the router are therefore unchecked on this block.
 
 9 Constraints
 =============
