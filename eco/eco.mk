@@ -12,6 +12,7 @@ ECO_CONFIG := signoff/fde_$(ECO_NAME).toml
 ECO_FINAL  := $(ECO_DIR)/6_final.odb
 
 include eco/source.mk
+include flow/eco_timing.mk
 
 .PHONY: eco eco-synth eco-apply eco-gds release-1.0-check release-1.0-check-bad
 
@@ -45,19 +46,77 @@ $(ECO_DIR)/1_synth.v: $(ECO_RTL_FILES) flow/synth.tcl $(SYNTH_LIBS) FORCE
 # =============================================================================
 # Gate-level patch
 # =============================================================================
-$(ECO_DIR)/1_apply.odb: $(ECO_BASE) flow/eco_apply.py $(ECO_GATES) FORCE
+# The scan stage's record of the chain lengths, which the patch extends
+ECO_CHAINS := $(BUILD)/logs/3_3_chains.log
+
+$(ECO_DIR)/1_apply.odb: $(ECO_BASE) $(ECO_CHAINS) flow/eco_apply.py $(ECO_GATES) FORCE
 	@$(STAGE) eco_apply $@ --in $(STAGE_INPUTS) \
 	  -- env IN_DB=$< OUT_DB=$@ ECO_PATCH=$(ECO_GATES) ECO_REPORT=$(ECO_DIR)/1_apply.json \
-	  $(OPENROAD) -python -exit flow/eco_apply.py
+	  ECO_CHAIN_RECORD=$(ECO_CHAINS) $(OPENROAD) -python -exit flow/eco_apply.py
 
 # =============================================================================
-# Routing check, final database and GDS
+# Routing
 # =============================================================================
-$(ECO_DIR)/5_check.odb: $(ECO_DIR)/4_timing.odb flow/drc_guard.tcl FORCE
+# The touched nets are routed in a window (one pass), and the routing check of
+# the whole block then repairs any marker that the router missed against the
+# wires it held. The touched set comes from a comparison of pins with release
+# 1.0, so the same commands serve after a timing repair.
+export ECO_ROUTE_STEPS   := 8
+ECO_REPORT_THREADS       := 4
+export ECO_REPAIR_PASSES := 0
+
+ECO_ROUTE_FILES := flow/eco_route.sh flow/eco_window.py flow/eco_route.tcl flow/eco_splice.py scripts/compare_routes.py
+eco_route = env IN_DB=$(1) REF_DB=$(ECO_BASE) OUT_DB=$(2) ECO_ROUTE_DIR=$(3) OPENROAD=$(OPENROAD) sh flow/eco_route.sh
+eco_check = env IN_DB=$(1) OUT_DB=$(2) $(OPENROAD) -exit flow/drc_guard.tcl
+
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_apply.odb $(ECO_BASE) $(ECO_ROUTE_FILES) FORCE
+	@$(STAGE) eco_route $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
+	  ECO_ROUTE_STEPS ECO_REPAIR_PASSES \
+	  -- $(call eco_route,$<,$@,$(ECO_DIR)/route)
+
+$(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb flow/drc_guard.tcl FORCE
 	@$(STAGE) eco_check $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS DRC_REPAIR_STEPS \
-	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/drc_guard.tcl
+	  -- $(call eco_check,$<,$@)
 
-$(ECO_FINAL): $(ECO_DIR)/5_check.odb flow/final.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF) FORCE
+# =============================================================================
+# Timing
+# =============================================================================
+# Every mode at SS, TT and FF on a fresh extraction, with the margins of
+# release 1.0's timing ECO. Where a mode misses them, the modes are repaired
+# one after the other, and the changed nets are routed and checked again as
+# above. The figures of the output are always taken again.
+define eco_timing_stage
+set -e; rm -rf $(1); mkdir -p $(1); \
+$(call eco_timing_extract,$(1),$(2),input) \
+$(call eco_timing_reports,$(1),$(2),input) \
+if ! grep -q "needs repair" $(1)/input_*.log; then \
+  echo "ECO every mode meets its margins, so the input is kept"; cp $(2) $(3); exit 0; \
+fi; \
+db=$(2); name=input; \
+for mode in $(ECO_MODES); do \
+  $(call eco_timing_extract,$(1),$$db,$${name}) \
+  env ECO_STEP=repair ECO_MODE=$$mode IN_DB=$$db OUT_DB=$(1)/$$mode.odb ECO_SPEF=$(1)/$$name.spef \
+    ECO_CHANGES=$(1)/$$mode.changes $(ECO_TIMING) > $(1)/repair_$$mode.log 2>&1; \
+  grep -h -E "^ECO|ERROR|Error" $(1)/repair_$$mode.log; \
+  db=$(1)/$$mode.odb; name=$$mode; \
+done; \
+$(call eco_route,$$db,$(1)/routed.odb,$(1)/route); \
+$(call eco_check,$(1)/routed.odb,$(3)); \
+$(call eco_timing_extract,$(1),$(3),output) \
+$(call eco_timing_reports,$(1),$(3),output) \
+! grep -q "needs repair" $(1)/output_*.log
+endef
+
+$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_check.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl FORCE
+	@$(STAGE) eco_timing $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env DONT_USE REPAIR_PASSES REPAIR_TNS \
+	  REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS ECO_MODES ECO_ROUTE_STEPS \
+	  ECO_REPAIR_PASSES DRC_REPAIR_STEPS \
+	  -- sh -c '$(call eco_timing_stage,$(ECO_DIR)/timing,$<,$@)'
+
+# =============================================================================
+# Final database and GDS
+# =============================================================================
+$(ECO_FINAL): $(ECO_DIR)/4_timing.odb flow/final.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF) FORCE
 	@$(STAGE) eco_final $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/final.tcl
 

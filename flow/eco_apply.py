@@ -280,6 +280,67 @@ for inst in new_insts:
     if inst.getName() not in position:
         fail(f"{inst.getName()} has no placed neighbour")
 
+# ---- wires over the free sites ----------------------------------------------
+# Filler cells have no pins, so the router ran wires over them. A new cell must
+# not land under another net's wire or via on M1 or M2, where its pins and
+# obstructions lie, since the ECO route moves only the nets that the ECO
+# touched. Those wires are cut out of the free spans around the targets.
+REGION_MARGIN = 20 * block.getDbUnitsPerMicron()
+CELL_LAYERS = {"M1", "M2"}
+xs = [point[0] for point in position.values()]
+ys = [point[1] for point in position.values()]
+region = (min(xs) - REGION_MARGIN, min(ys) - REGION_MARGIN, max(xs) + REGION_MARGIN, max(ys) + REGION_MARGIN)
+
+
+def touches_cell_layers(shape):
+    if not shape.isVia():
+        return shape.getTechLayer().getName() in CELL_LAYERS
+    via = shape.getTechVia()
+    if via is None:
+        via = shape.getVia()
+    return via.getBottomLayer().getName() in CELL_LAYERS
+
+
+covers = {}
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if not touches_cell_layers(shape):
+                continue
+            box = shape.getBox()
+            x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+            if x1 < region[0] or x0 > region[2] or y1 < region[1] or y0 > region[3]:
+                continue
+            for row_y in row_ys:
+                if row_y < y1 and y0 < row_y + row_height:
+                    covers.setdefault(row_y, []).append((x0, x1))
+
+cut = 0
+for row_y, intervals in covers.items():
+    spans = rows[row_y]["free"]
+    for x0, x1 in intervals:
+        pieces = []
+        for span in spans:
+            if span[1] <= x0 or x1 <= span[0]:
+                pieces.append(span)
+                continue
+            cut += 1
+            if span[0] < x0:
+                pieces.append([span[0], x0])
+            if x1 < span[1]:
+                pieces.append([x1, span[1]])
+        spans[:] = pieces
+print(f"ECO sites: {sum(len(v) for v in covers.values())} wire shapes on M1 and M2 over rows near the patch, "
+      f"{cut} free spans cut")
+
 removed = []
 for inst in new_insts:
     width = inst.getMaster().getWidth()

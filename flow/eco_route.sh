@@ -28,6 +28,12 @@ while :; do
   env OUT_DB="$dir/routed.odb" $openroad -exit flow/eco_route.tcl
   env OUT_DB="$dir/routed.odb" $openroad -python -exit flow/eco_splice.py
   cat "$dir/nets.txt.window" >> "$work/check.window"
+
+  # With no repair pass the routing check of the whole block that follows
+  # finds and repairs what the router missed.
+  if [ "${ECO_REPAIR_PASSES:-3}" -eq 0 ]; then
+    break
+  fi
   if env IN_DB="$dir/routed.odb" ECO_CHECK_BOX="$work/check.window" ECO_CHECK_REPORT="$dir/check.drc" \
        ECO_CHECK_NETS="$dir/markers.txt" $openroad -python -exit flow/eco_check.py; then
     break

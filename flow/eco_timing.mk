@@ -19,10 +19,11 @@ ECO_TIMING_IN  := flow/eco_timing.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $
 eco_timing_extract = [ -f $(1)/$(3).spef ] || \
   env ECO_STEP=extract IN_DB=$(2) ECO_SPEF=$(1)/$(3).spef $(ECO_TIMING) > $(1)/$(3)_extract.log 2>&1;
 
-# One session a mode, side by side, each with a thread
+# One session a mode, side by side, each with ECO_REPORT_THREADS threads
+ECO_REPORT_THREADS ?= 1
 eco_timing_reports = status=0; pids=; \
   for mode in $(ECO_MODES); do \
-    env NUM_THREADS=1 ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=$(3) IN_DB=$(2) ECO_SPEF=$(1)/$(3).spef \
+    env NUM_THREADS=$(ECO_REPORT_THREADS) ECO_STEP=report ECO_MODE=$$mode ECO_WHEN=$(3) IN_DB=$(2) ECO_SPEF=$(1)/$(3).spef \
       $(ECO_TIMING) > $(1)/$(3)_$$mode.log 2>&1 & pids="$$pids $$!"; \
   done; \
   for pid in $$pids; do wait $$pid || status=1; done; \
@@ -51,22 +52,6 @@ for mode in $(ECO_MODES); do \
 done; \
 cp $$db $(3)
 endef
-
-# =============================================================================
-# Stage
-# =============================================================================
-# The gate patch of the ECO build is timed on its extraction and repaired in
-# every mode that misses its margins. The output still needs the incremental
-# router for the nets listed in its .changes files.
-ECO_BUILD ?= build/eco1
-
-.PHONY: eco-timing
-eco-timing: $(ECO_BUILD)/2_timing.odb
-
-$(ECO_BUILD)/2_timing.odb: $(ECO_BUILD)/1_apply.odb $(ECO_TIMING_IN)
-	@$(STAGE) 2_timing $@ --in $(filter-out %.lib,$^) --env DONT_USE REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS \
-	  SIGNAL_LAYERS CTS_LAYERS ECO_MODES \
-	  -- sh -c '$(call eco_timing_stage,$(ECO_BUILD)/timing,$<,$@)'
 
 # =============================================================================
 # Parasitics check
