@@ -134,7 +134,7 @@ ECO_KEEP  := -o $(ECO_FINAL) -o $(ECO_DIR)/6_final.gds
 ECO_VIEWS := FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_DIR)/6_final.gds FINAL_NET=$(ECO_DIR)/6_final.v \
              VIEWS=$(ECO_DIR)/views VIEW_REPORTS=$(ECO_DIR)/views_report READBACK=$(ECO_DIR)/views_check
 
-.PHONY: eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures eco-scan-case eco-scan-sim eco-occ-sdf \
+.PHONY: eco-compare eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures eco-scan-case eco-scan-sim eco-occ-sdf \
         eco-own-checks signoff
 
 eco-views: $(ECO_FINAL)
@@ -163,7 +163,12 @@ eco-occ-sdf: $(ECO_FINAL) $(LIBS_SS) $(LIBS_FF)
 	$(MAKE) -C tests/occ_sdf occ-sdf DB=$(abspath $(ECO_FINAL)) BUILD=$(abspath $(ECO_DIR))/occ_sdf \
 	  LIBS_SS="$(abspath $(LIBS_SS))" LIBS_FF="$(abspath $(LIBS_FF))" MACRO_LIBS="$(MACRO_LIBS)"
 
-ECO_OWN_CHECKS := release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
+# Nets whose wires differ from release 1.0, the touched ones apart from the
+# others, and no net unrouted or open
+eco-compare: $(ECO_FINAL)
+	$(OPENROAD) -python -exit scripts/compare_routes.py $(ECO_BASE) $(ECO_FINAL) --touched $(ECO_DIR)/route/pass1/nets.txt
+
+ECO_OWN_CHECKS := eco-compare release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
                   eco-fpcheck fpcheck-bad eco-figures eco-scan-case eco-occ-sdf occ eco-reset-sim eco-scan-sim
 
 eco-own-checks:
