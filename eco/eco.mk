@@ -57,10 +57,14 @@ $(ECO_DIR)/1_apply.odb: $(ECO_BASE) $(ECO_CHAINS) flow/eco_apply.py $(ECO_GATES)
 # =============================================================================
 # Routing
 # =============================================================================
-# The touched nets are routed in a window (one pass), and the routing check of
-# the whole block then repairs any marker that the router missed against the
-# wires it held. The touched set comes from a comparison of pins with release
-# 1.0, so the same commands serve after a timing repair.
+# The touched nets are routed in a window, with every other net held. The
+# routing check of the whole block then finds and repairs the markers that the
+# router missed against the held wires, with every net free. With
+# ECO_REPAIR_PASSES above 0, the router's checker on the window first gives the
+# nets at its markers to that many more window passes, whose neighbours are
+# free. That option is off: in a trial with held neighbours, four passes took
+# 38 minutes and left 7 markers. The touched set comes from a comparison of
+# pins with release 1.0, so the same commands serve after a timing repair.
 export ECO_ROUTE_STEPS   := 8
 ECO_REPORT_THREADS       := 4
 export ECO_REPAIR_PASSES := 0

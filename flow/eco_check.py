@@ -49,7 +49,9 @@ outer = odb.Rect(x0 - reach, y0 - reach, x1 + reach, y1 + reach)
 for inst in list(block.getInsts()):
     if not meets(inst.getBBox(), outer):
         odb.dbInst_destroy(inst)
+# The checker reads every guide of the block (over a million) and uses none.
 for net in block.getNets():
+    net.clearGuides()
     wire = net.getWire()
     if net.isSpecial() or wire is None:
         continue
@@ -130,4 +132,6 @@ if NETS:
             handle.write(name + "\n")
 if real:
     print(f"ECO-CHECK {len(repair)} signal nets at the markers")
-    fail("markers in the ECO window")
+    # Exit status 3 means markers; any other failure is an error of the check.
+    print("ECO-CHECK markers in the ECO window", flush=True)
+    sys.exit(3)

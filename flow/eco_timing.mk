@@ -30,28 +30,7 @@ eco_timing_reports = status=0; pids=; \
   grep -h -E "^ECO|ERROR|Error" $(foreach mode,$(ECO_MODES),$(1)/$(3)_$(mode).log); \
   [ $$status -eq 0 ];
 
-# $(1): working folder, $(2): input database, $(3): output database. The modes
-# are repaired one after the other, each on an extraction of the database
-# before it, and every session writes the instances and nets that it changed
-# for the incremental router.
-define eco_timing_stage
-set -e; rm -rf $(1); mkdir -p $(1); \
-$(call eco_timing_extract,$(1),$(2),input) \
-$(call eco_timing_reports,$(1),$(2),input) \
-if ! grep -q "needs repair" $(1)/input_*.log; then \
-  echo "ECO every mode meets its margins, so the input is kept"; cp $(2) $(3); exit 0; \
-fi; \
-db=$(2); name=input; \
-for mode in $(ECO_MODES); do \
-  $(call eco_timing_extract,$(1),$$db,$${name}) \
-  status=0; env ECO_STEP=repair ECO_MODE=$$mode IN_DB=$$db OUT_DB=$(1)/$$mode.odb ECO_SPEF=$(1)/$$name.spef \
-    ECO_CHANGES=$(1)/$$mode.changes $(ECO_TIMING) > $(1)/repair_$$mode.log 2>&1 || status=1; \
-  grep -h -E "^ECO|ERROR|Error" $(1)/repair_$$mode.log; \
-  [ $$status -eq 0 ]; \
-  db=$(1)/$$mode.odb; name=$$mode; \
-done; \
-cp $$db $(3)
-endef
+# The ECO stage that uses these sessions is eco/eco.mk's eco_timing_stage.
 
 # =============================================================================
 # Parasitics check

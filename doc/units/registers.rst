@@ -66,8 +66,7 @@ any other unused address. Its bit 0 is the sampling phase that the front end use
 (``sync_phase``). It is taken when the sign-inverted training sequence fixes a packet's timing and
 cleared by an adc reset, so inside a training field it still holds the previous packet's phase
 while bit 1 (``adc_detect`` as the handshake samples it) is already set. Any other address reads
-as zero. A write to a read-only or unused address
-has no effect.
+as zero. A write to a read-only or unused address has no effect.
 
 3 Timing of an access
 =====================
