@@ -82,6 +82,15 @@ $(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb flow/drc_guard.tcl FORCE
 	@$(STAGE) eco_check $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS DRC_REPAIR_STEPS \
 	  -- $(call eco_check,$<,$@)
 
+# The check's repair writes every net of the block back, and drops the taper
+# flag of the via segments of the nets with a non-default rule. Every net
+# whose shapes it left as they were takes its wire from before the check.
+eco_restore = env IN_DB=$(1) BEFORE_DB=$(2) OUT_DB=$(3) $(OPENROAD) -python -exit flow/eco_restore.py
+
+$(ECO_DIR)/3_restore.odb: $(ECO_DIR)/3_check.odb $(ECO_DIR)/2_route.odb flow/eco_restore.py FORCE
+	@$(STAGE) eco_restore $@ --in $(STAGE_INPUTS) \
+	  -- $(call eco_restore,$<,$(ECO_DIR)/2_route.odb,$@)
+
 # =============================================================================
 # Timing
 # =============================================================================
@@ -105,13 +114,15 @@ for mode in $(ECO_MODES); do \
   db=$(1)/$$mode.odb; name=$$mode; \
 done; \
 $(call eco_route,$$db,$(1)/routed.odb,$(1)/route); \
-$(call eco_check,$(1)/routed.odb,$(3)); \
+$(call eco_check,$(1)/routed.odb,$(1)/checked.odb); \
+$(call eco_restore,$(1)/checked.odb,$(1)/routed.odb,$(3)); \
 $(call eco_timing_extract,$(1),$(3),output) \
 $(call eco_timing_reports,$(1),$(3),output) \
 ! grep -q "needs repair" $(1)/output_*.log
 endef
 
-$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_check.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl FORCE
+$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_restore.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl \
+                          flow/eco_restore.py FORCE
 	@$(STAGE) eco_timing $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env DONT_USE REPAIR_PASSES REPAIR_TNS \
 	  REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS ECO_MODES ECO_ROUTE_STEPS \
 	  ECO_REPAIR_PASSES DRC_REPAIR_STEPS \

@@ -106,6 +106,11 @@ $(foreach corner,$(CORNERS),$(foreach domain,$(DOMAINS),$(eval $(call simulation
 # ---------------------------------------------------------------------------
 bad: $(addprefix bad-,$(BAD))
 
+# Each bad case runs in a make of its own, which would build the shared SDF,
+# netlist and cell models again beside this make's simulations and race them
+# for the same files. They are built here first.
+$(addprefix bad-,$(BAD)): $(BUILD)/fde.v $(BUILD)/ss.sdf $(BUILD)/cells.v
+
 case-%: $(ROOT)/tests/cases/occ_sdf/%.toml $(BUILD)/fde.v $(BUILD)/ss.sdf $(BUILD)/cells.v $(CONE) $(CHECK) $(BENCH)
 	$(call simulate,$(BUILD)/cases/$*,ss,core,$<)
 
