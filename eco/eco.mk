@@ -91,6 +91,19 @@ $(ECO_DIR)/3_restore.odb: $(ECO_DIR)/3_check.odb $(ECO_DIR)/2_route.odb flow/eco
 	@$(STAGE) eco_restore $@ --in $(STAGE_INPUTS) \
 	  -- $(call eco_restore,$<,$(ECO_DIR)/2_route.odb,$@)
 
+# The check's router also moves untouched neighbours of the nets that it
+# routes again. Each untouched net whose wires differ from release 1.0 takes
+# its release wires back wherever the router's checker then finds no new
+# marker, so only the nets that had to move stay moved.
+eco_settle = env IN_DB=$(1) REF_DB=$(ECO_BASE) ECO_TOUCHED=$(2) OUT_DB=$(3) OPENROAD=$(OPENROAD) sh flow/eco_settle.sh
+ECO_SETTLE_FILES := flow/eco_settle.sh flow/eco_settle.py
+
+$(ECO_DIR)/3_settle.odb: $(ECO_DIR)/3_restore.odb $(ECO_BASE) $(ECO_DIR)/route/pass1/nets.txt $(ECO_SETTLE_FILES) FORCE
+	@$(STAGE) eco_settle $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS \
+	  -- $(call eco_settle,$<,$(ECO_DIR)/route/pass1/nets.txt,$@)
+
+$(ECO_DIR)/route/pass1/nets.txt: $(ECO_DIR)/2_route.odb ;
+
 # =============================================================================
 # Timing
 # =============================================================================
@@ -115,14 +128,15 @@ for mode in $(ECO_MODES); do \
 done; \
 $(call eco_route,$$db,$(1)/routed.odb,$(1)/route); \
 $(call eco_check,$(1)/routed.odb,$(1)/checked.odb); \
-$(call eco_restore,$(1)/checked.odb,$(1)/routed.odb,$(3)); \
+$(call eco_restore,$(1)/checked.odb,$(1)/routed.odb,$(1)/restored.odb); \
+$(call eco_settle,$(1)/restored.odb,$(1)/route/pass1/nets.txt,$(3)); \
 $(call eco_timing_extract,$(1),$(3),output) \
 $(call eco_timing_reports,$(1),$(3),output) \
 ! grep -q "needs repair" $(1)/output_*.log
 endef
 
-$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_restore.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl \
-                          flow/eco_restore.py FORCE
+$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_settle.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl \
+                          flow/eco_restore.py $(ECO_SETTLE_FILES) FORCE
 	@$(STAGE) eco_timing $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env DONT_USE REPAIR_PASSES REPAIR_TNS \
 	  REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS ECO_MODES ECO_ROUTE_STEPS \
 	  ECO_REPAIR_PASSES DRC_REPAIR_STEPS \
