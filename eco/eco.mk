@@ -71,16 +71,20 @@ export ECO_REPAIR_PASSES := 0
 
 ECO_ROUTE_FILES := flow/eco_route.sh flow/eco_window.py flow/eco_route.tcl flow/eco_splice.py scripts/compare_routes.py
 eco_route = env IN_DB=$(1) REF_DB=$(ECO_BASE) OUT_DB=$(2) ECO_ROUTE_DIR=$(3) OPENROAD=$(OPENROAD) sh flow/eco_route.sh
-eco_check = env IN_DB=$(1) OUT_DB=$(2) $(OPENROAD) -exit flow/drc_guard.tcl
+# The check stage first routes the touched nets again in the whole block
+# (flow/eco_reroute.tcl), since against held wires the window's router misses
+# corner-to-corner spacing, and then runs the routing check with its repair.
+eco_check = env IN_DB=$(1) OUT_DB=$(2:.odb=_rerouted.odb) ECO_TOUCHED=$(3) $(OPENROAD) -exit flow/eco_reroute.tcl && \
+            env IN_DB=$(2:.odb=_rerouted.odb) OUT_DB=$(2) $(OPENROAD) -exit flow/drc_guard.tcl
 
 $(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_apply.odb $(ECO_BASE) $(ECO_ROUTE_FILES) FORCE
 	@$(STAGE) eco_route $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
 	  ECO_ROUTE_STEPS ECO_REPAIR_PASSES \
 	  -- $(call eco_route,$<,$@,$(ECO_DIR)/route)
 
-$(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb flow/drc_guard.tcl FORCE
+$(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/route/pass1/nets.txt flow/eco_reroute.tcl flow/drc_guard.tcl FORCE
 	@$(STAGE) eco_check $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS DRC_REPAIR_STEPS \
-	  -- $(call eco_check,$<,$@)
+	  -- sh -c '$(call eco_check,$<,$@,$(ECO_DIR)/route/pass1/nets.txt)'
 
 # The check's repair writes every net of the block back, and drops the taper
 # flag of the via segments of the nets with a non-default rule. Every net
@@ -127,7 +131,7 @@ for mode in $(ECO_MODES); do \
   db=$(1)/$$mode.odb; name=$$mode; \
 done; \
 $(call eco_route,$$db,$(1)/routed.odb,$(1)/route); \
-$(call eco_check,$(1)/routed.odb,$(1)/checked.odb); \
+$(call eco_check,$(1)/routed.odb,$(1)/checked.odb,$(1)/route/pass1/nets.txt); \
 $(call eco_restore,$(1)/checked.odb,$(1)/routed.odb,$(1)/restored.odb); \
 $(call eco_settle,$(1)/restored.odb,$(1)/route/pass1/nets.txt,$(3)); \
 $(call eco_timing_extract,$(1),$(3),output) \
@@ -135,7 +139,7 @@ $(call eco_timing_reports,$(1),$(3),output) \
 ! grep -q "needs repair" $(1)/output_*.log
 endef
 
-$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_settle.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl \
+$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_settle.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl flow/eco_reroute.tcl \
                           flow/eco_restore.py $(ECO_SETTLE_FILES) FORCE
 	@$(STAGE) eco_timing $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env DONT_USE REPAIR_PASSES REPAIR_TNS \
 	  REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS ECO_MODES ECO_ROUTE_STEPS \

@@ -108,6 +108,78 @@ restored = {name for name in candidates
 report(f"{len(restored)} of them hold their reference wires in this round")
 
 # -----------------------------------------------------------------------------
+# Corners near changed wires
+# -----------------------------------------------------------------------------
+# The router's checker does not report corner-to-corner spacing between
+# routed wires on M2 and M3 that the sign-off deck finds (20 nm in the kit).
+# A restored net with a corner diagonally within ECO_SETTLE_CORNER (30 nm in
+# x and in y) of a changed wire on its layer therefore takes its repaired
+# wire again before the check; changed wires are those of the touched nets
+# and of the nets that hold repaired wires. Parallel neighbours are left to
+# the checker, which sees their spacing.
+CORNER = int(round(float(os.environ.get("ECO_SETTLE_CORNER", "0.03")) * block.getDbUnitsPerMicron()))
+
+
+def metal_boxes(net):
+    """Boxes of a net's wire on routing layers, via enclosures included."""
+    boxes = []
+    wire = net.getWire()
+    if wire is None:
+        return boxes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = shape.point.getX(), shape.point.getY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        boxes.append((layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+            else:
+                box = item.getBox()
+                boxes.append((item.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return boxes
+
+
+def diagonal_near(a, b):
+    dx = max(b[1] - a[3], a[1] - b[3])
+    dy = max(b[2] - a[4], a[2] - b[4])
+    return a[0] == b[0] and 0 < dx < CORNER and 0 < dy < CORNER
+
+
+def settle_corners():
+    changed = {}
+    for name in touched | (set(candidates) - restored):
+        net = block.findNet(name)
+        if net is not None:
+            for box in metal_boxes(net):
+                changed.setdefault(box[0], []).append(box)
+    back = set()
+    for name in sorted(restored):
+        for box in metal_boxes(block.findNet(name)):
+            if any(diagonal_near(box, other) for other in changed.get(box[0], ())):
+                back.add(name)
+                break
+    for name in back:
+        set_wire(block.findNet(name), repaired.findNet(name))
+        print(f"ECO-SETTLE keeps the repaired wire of {name}: a corner near a changed wire", flush=True)
+    return back
+
+
+if BASELINE:
+    while True:
+        near = settle_corners()
+        restored -= near
+        if not near:
+            break
+    report(f"{len(restored)} hold their reference wires after the corner rule")
+
+# -----------------------------------------------------------------------------
 # Checker markers
 # -----------------------------------------------------------------------------
 BOX = re.compile(r"^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$")
