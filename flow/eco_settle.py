@@ -111,13 +111,15 @@ report(f"{len(restored)} of them hold their reference wires in this round")
 # Corners near changed wires
 # -----------------------------------------------------------------------------
 # The router's checker does not report corner-to-corner spacing between
-# routed wires on M2 and M3 that the sign-off deck finds (20 nm in the kit).
-# A restored net with a corner diagonally within ECO_SETTLE_CORNER (30 nm in
-# x and in y) of a changed wire on its layer therefore takes its repaired
-# wire again before the check; changed wires are those of the touched nets
-# and of the nets that hold repaired wires. Parallel neighbours are left to
-# the checker, which sees their spacing.
-CORNER = int(round(float(os.environ.get("ECO_SETTLE_CORNER", "0.03")) * block.getDbUnitsPerMicron()))
+# routed wires on M2 and M3 that the kit's deck finds (M1.S.6 to M3.S.6: 20 nm,
+# Euclidean; M4 and above may not bend and have no such rule). A restored net
+# with a corner on M1 to M3 closer than ECO_SETTLE_CORNER (20 nm) in x and in
+# y to a corner of a changed wire therefore takes its repaired wire again
+# before the check, which covers every pair closer than 20 nm. Changed wires
+# are those of the touched nets and of the nets that hold repaired wires.
+# Parallel neighbours are left to the checker, which sees their spacing.
+CORNER = int(round(float(os.environ.get("ECO_SETTLE_CORNER", "0.02")) * block.getDbUnitsPerMicron()))
+CORNER_LAYERS = {"M1", "M2", "M3"}
 
 
 def metal_boxes(net):
@@ -149,7 +151,7 @@ def metal_boxes(net):
 def diagonal_near(a, b):
     dx = max(b[1] - a[3], a[1] - b[3])
     dy = max(b[2] - a[4], a[2] - b[4])
-    return a[0] == b[0] and 0 < dx < CORNER and 0 < dy < CORNER
+    return a[0] == b[0] and a[0] in CORNER_LAYERS and 0 < dx < CORNER and 0 < dy < CORNER
 
 
 def settle_corners():
