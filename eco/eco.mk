@@ -213,12 +213,16 @@ eco-own-checks:
 # Release 1.0 rebuilt, the ECO on it, then the sign-off command on the ECO's
 # configuration beside its views and the own checks. Every step after the GDS
 # runs even when one before it fails, and the target fails if any did.
-ECO_SIGNOFF_LOG := $(ECO_DIR)/signoff_run.log
+# The sign-off run holds the release bars (--release: nothing may be open, and
+# the figures must lie within 2 % of runs/signoff.csv). After a change that
+# moves the figures, ECO_SIGNOFF_MODE=--record writes them again.
+ECO_SIGNOFF_LOG  := $(ECO_DIR)/signoff_run.log
+ECO_SIGNOFF_MODE ?= --release
 
 ifeq ($(BUILD),build/fde)
 signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v eco-src
 	@status=0; \
-	signoff run $(ECO_CONFIG) --record -j $(SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & pid=$$!; \
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_MODE) -j $(SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	$(MAKE) eco-views-check || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
 	wait $$pid || status=1; \

@@ -15,3 +15,19 @@ fde,setup_slack_ns,0.025289
 fde,synth_cells,104301
 fde,timed_endpoints,146262
 fde,wire_length_um,405801
+fde_eco1,bench_air_block_interval_cycles,328
+fde_eco1,bench_block_interval_cycles,256
+fde_eco1,bench_detect_latency_cycles,10
+fde_eco1,cell_area_um2,20634.7
+fde_eco1,core_area_um2,43792.9
+fde_eco1,die_area_um2,46240.2
+fde_eco1,excepted_endpoints,29874
+fde_eco1,exceptions,38
+fde_eco1,hold_slack_ns,0.001231
+fde_eco1,max_delays_ns,16.0253
+fde_eco1,period_ns,0.8889
+fde_eco1,power_mw,110.157
+fde_eco1,setup_slack_ns,0.025289
+fde_eco1,synth_cells,104272
+fde_eco1,timed_endpoints,146282
+fde_eco1,wire_length_um,406140
