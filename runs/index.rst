@@ -7,7 +7,7 @@ its record. Slack figures are at SS with ideal clocks before the clock tree; a d
 marks a figure that the run did not reach. Runs 003 and 005 to 007 were read after
 design-rule repair, ahead of setup repair. Runs 004 and 008 ran without setup
 repair, so their slack means little; run 008's slack and hold are estimates at
-global routing with the trial tree. Runs 011 to 014 give those of the extracted
+global routing with the trial tree. Runs 011 to 015 give those of the extracted
 routed block with the flow's constraints.
 
 === ============================ ======= ========== ======== ========= ======== ========= ===== =========
@@ -27,6 +27,7 @@ Run Record                       Commit  Stage      WNS (ps) TNS (ns)  Hold     
 012 mode repair, before ECO      891aa63 routed     -18.3    -0.04     -17      0         0     16,783
 013 global route repair          d0bb353 routed     +25.3    0         +1.2     0         0     16,783
 014 release run, clean rebuild   50904d6 routed     +25.3    0         +1.2     0         0     16,783
+015 release 1.1, st_sync ECO     ede9718 routed     +25.3    0         +1.2     0         0     16,783
 === ============================ ======= ========== ======== ========= ======== ========= ===== =========
 
 Each run has a record of its own in this folder, named by its number.

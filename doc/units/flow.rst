@@ -928,7 +928,16 @@ step also estimates nets that the SPEF reaches in part. With them, the report se
 of the unwired case estimated the 3 nets and read FF hold +1.8 ps in every mode (setup
 as on the release database). On the ECO build's ``1_apply.odb`` the func report session
 estimated 49 nets (23 without wires, the others with old wires short of new pins) and
-read the release figures. Neither change has yet been through the whole check.
+read the release figures.
+
+Run 015 ran the whole check on both changes (``make eco-timing-check eco-timing-check-bad``
+at 4 threads on that run's rebuilt release database, 25 minutes beside the ECO's own
+stages). It passed: in both cases every repair session's figures after ``repair_design``
+equalled the report session's on a fresh extraction within 0.1 ps in all nine modes and
+corners (``ECO check passed: 9 mode and corner figures equal within 0.1 ps``). Each
+session of the unwired case estimated its 3 nets and read FF hold +1.8 ps, and the final
+case read the figures of the table below in every session. The report sessions took 2.6
+to 3.3 minutes and the repair sessions 4.1 to 5.4 minutes at one thread each.
 
 ====== ======== ========= ======== ========
 Case   Mode     Corner    Setup    Hold
@@ -947,19 +956,21 @@ final  func     FF        +389.7   +1.2
 ``make eco-timing-check-bad`` runs the same comparison on ``flow/eco.tcl``'s own report
 and repair sessions in func on the unwired case, and it fails as it must. The frozen
 report session times the three nets without wire, and its repair session, with no cell
-changed, reads the other figures after ``repair_design``:
+changed, reads the other figures after ``repair_design`` (run 015):
 
 .. code-block:: text
 
    FAIL func SS hold WNS: -18.9 ps in the report session, 25.5 ps after swaps
    FAIL func TT hold WNS: -19.9 ps in the report session, 11.5 ps after swaps
    FAIL func FF hold WNS: -18.0 ps in the report session, 1.8 ps after swaps
+   FAIL func FF hold TNS: -20.1 ps in the report session, 0.0 ps after swaps
    bad input rejected as expected (exit 1)
 
 The frozen report session thus finds func in need of repair where the estimates show
 that it meets its margins.
 
-The sessions' minutes at one thread each, beside a 12-thread rebuild, are listed below.
+In the earlier run of commit a65a852, beside a 12-thread rebuild, the sessions took the
+minutes below at one thread each.
 
 ========================== ============ ==========
 Session                    Minutes      Threads
@@ -1185,7 +1196,8 @@ and the scan shift simulation of the final netlist. Every step runs even when on
 before it fails, the command's log is printed at the end, and the target fails if any
 step did. ``signoff/fde.toml`` names the files under ``build/fde``, so the target
 refuses any other ``BUILD``.
-``make signoff`` signs off the current release, 1.1, which section 13 describes.
+``make signoff`` signs off the current release, 1.1, which section 13 describes, with
+the release bars (``--release``); ``ECO_SIGNOFF_MODE=--record`` writes its figures again.
 
 13 Functional ECO
 =================
@@ -1292,12 +1304,27 @@ of a tile in its 17th and 25th iterations.
 
 The router does not see every rule between its wires and the held special wires. Its
 count reaches 0 while its checker, run on the spliced block, still finds corner spacing
-markers on M2 and M3 between a touched net and a held net. A held net that crosses a
+markers on M2 to M4 between a touched net and a held net. A held net that crosses a
 new cell's M2 pins is shorted to it, and only moving that net can clear the short. The
-window check therefore decides the stage. When it finds markers away from its tile
-edges (the rule of section 8.10), the signal nets at them, held nets among them, become
-the nets of another pass with its own window, at most ``ECO_REPAIR_PASSES`` more times.
-Every untouched net that a pass moves is counted and named by the comparison.
+stage therefore ends after one window pass. The router also keeps no corner-to-corner
+spacing against held wires, which its checker does not report either: in run 015 the
+sign-off deck found one such error on M2 and one on M3 between a touched net and a held
+one (section 13.4). The next stage (``eco_check``) therefore first routes every touched
+net again in the whole block, where its neighbours are ordinary nets
+(``flow/eco_reroute.tcl``): the window's wires are destroyed, the guides and the access
+points that the splice stored are kept, and the router runs in the single steps of the
+routing check's repair without pin access. It then runs the routing check of section
+8.10 on the whole block (``flow/drc_guard.tcl``), whose repair destroys the wires of the
+nets at the real markers, touched and untouched alike, and routes them again in the
+whole block with every net free. The window pass thus gives the new cells their access
+points and the touched nets their first wires and guides. Two stages follow (section 13.4): the restore stage undoes what the repair
+only wrote again, and the settle stage gives the untouched nets that the repair moved
+their release wires back wherever the checker allows it. With ``ECO_REPAIR_PASSES``
+above 0, the router's checker on the window first gives the nets at its markers to that
+many more window passes, whose neighbours within ``ECO_FREE_REACH`` (1 um) are free to
+move. That option is off by default. Every untouched net whose wires changed is counted
+and named by the comparison with release 1.0, which runs among the own checks of
+``make signoff``.
 
 A new cell has no stored access pattern, and the routing check's repair (section 8.10)
 routes without pin access, so the router aborted on the new cells while reading the
@@ -1306,36 +1333,126 @@ of cells with one master, orientation and track offsets. The splice therefore gi
 new cell the pattern index and the preferred access points of a placed cell of its class,
 and it fails when a class has no placed cell.
 
-The figures below are from the ECO of release 1.1 (23 cells, 50 touched nets), at
-8 threads beside other builds.
+The figures below are from run 015 (``make signoff NUM_THREADS=12`` from an empty build
+folder, section 13.6), on the final build of commit 8d3ac99:
 
-Each pass is listed with its window, its route and the markers that the window check
-found in it.
+========================= ==================================================================
+Step                      Run 015
+========================= ==================================================================
+window                    190 x 55 gcells, 50 touched nets, 14,218 untouched nets held as
+                          235,498 special shapes, 741,990 instances without a routed pin
+                          left out
+pin access, route         3 s and 32 s, 0 router violations; window and route 81 s
+splice                    50 touched nets spliced, no untouched net moved
+stage ``eco_route``       1.8 minutes
+whole-block route of the  1,858 s: one sweep of the die (10.5 minutes, 60 router
+touched nets              violations), then one step on the tiles with markers, 0 left
+check                     98 s: 422 markers, all at the checker's tile edges, so no repair
+stage ``eco_check``       32.8 minutes, about 20 GB
+========================= ==================================================================
 
-====== ================ ========= ================ =============== =========================
-Pass   Window (gcells)  Nets      Window copy      Route           Real markers after pass
-====== ================ ========= ================ =============== =========================
-1      190 x 55         50        85 s             115 s           21 (28 signal nets)
-2      57 x 52          28        65 s             75 s            10 (15 signal nets)
-3      56 x 43          15        90 s             213 s           8 (10 signal nets)
-4      79 x 43          10        113 s            68 s            7 (13 signal nets)
-====== ================ ========= ================ =============== =========================
+Four ways of routing the ECO were tried. The figures of the first three come from
+builds of the same patch, the first and the third on another machine of this kind
+beside other builds, whose logs went with that machine (run 015, section 8).
 
-In the first pass, pin access took 11 s for 85 classes of cells (493 pins), the sweep
-left 81 router violations and three marker steps left none, and the splice moved no
-untouched net. Each pass's splice took about 27 s and its window check about 4.5 minutes
-(6.9 GB). The whole stage took 38.1 minutes with a peak of 7.7 GB, and it failed, since
-7 corner spacing markers on M2 to M4 were left after the fourth pass. The comparison of
-the fourth pass's database with the reference found the 50 touched nets rewired, 30
-untouched nets moved by the repair passes, and no net unrouted or open. The routing
-check of the whole block on the second pass's database (8 threads, 10.3 minutes for the
-check, 22.1 GB) found the same 10 markers as the window check and 424 at its tile
-edges. Its repair then read the guides of the new cells without error and started to
-route, and it was stopped there to keep the machine's memory free.
+========================== ============================================ =======================
+Attempt                    Result                                       Untouched nets moved
+========================== ============================================ =======================
+window passes, neighbours  4 passes, 38.1 minutes, 7.7 GB; 7 corner     30
+held                       spacing markers on M2 to M4 left; failed
+one window pass, then the  route and check 17.9 minutes in run 015;     48 after the repair,
+check's repair on the      sign-off DRC failed: an M2 and an M3 corner  18 after settling
+whole block                spacing error between touched and held nets
+window passes, neighbours  3 passes, route and check 29 minutes; check  73
+within 1 um free           clean without repair
+one window pass, the       the stage of this section: route and check   79 after the route,
+touched nets routed again  34.6 minutes in run 015                      30 after settling
+in the whole block
+========================== ============================================ =======================
 
-The repair passes shrink the markers but do not clear them, because each pass meets
-the same limit of the router against the nets it holds. The stage therefore does not yet
-meet its goal of a clean window check. Leaving the neighbours of the marker nets free in
-the repair passes (``ECO_FREE_REACH``), so that both sides of each corner are routed
-nets, was not tried on this ECO, and neither was the routing check's own repair run to
-its end on the spliced block.
+In the first attempt, each pass met the same limit of the router against the nets that
+it held, so the markers shrank (21, 10, 8, 7) but did not clear. The second met the
+router's checker, but not the sign-off deck, which found two corner-to-corner spacing
+errors (M2.S.6 and M3.S.6, 20 nm) between a touched net and an untouched net that had
+not moved; the router's checker reports neither. The third moved far more untouched
+nets. The fourth routes every touched net among ordinary neighbours, as the release
+route did, and costs a sweep of the whole die.
+
+13.4 Restore and settle
+-----------------------
+
+The whole-block router loads every net and writes every net back. A net that it did not
+route again keeps its shapes, but the router drops the taper flag of the via segments
+of every net with a non-default rule (the clock nets), so the database holds those wires
+changed, and the sign-off command's frozen check counted 2,923 re-routed nets on such a
+database. The restore stage (``flow/eco_restore.py``) gives each net whose shapes equal
+those before the check stage its wire from before, flags and all. In run 015 it took 0.3
+minutes: 2,906 nets (2,903 with a non-default rule) took their wires from before, and
+124 kept the new ones.
+
+The router routes the touched nets, but it also rips up and routes their neighbours,
+so untouched nets leave their release wires where nothing forced them to. The settle
+stage (``flow/eco_settle.sh`` and ``flow/eco_settle.py``) gives every untouched net
+whose wires differ from release 1.0 its release wires back, runs the router's checker on
+the whole block, and gives the nets at each marker that the repaired block does not have
+their repaired wires again, until a check finds no new marker. The checker reads the
+block once a session, so each round is a session of its own, and round 0 checks the
+repaired block for the baseline. Since the checker misses corner-to-corner spacing, a
+restored net with a corner on M1 to M3 within 20 nm in x and in y of a corner of a
+changed wire (a touched net's, or a net's that holds its repaired wire) takes its
+repaired wire before each check; the kit's deck has that rule at 20 nm (Euclidean) on
+M1 to M3 and none on the straight layers above.
+
+A first version used the tile-edge rule of section 8.10 in place of the baseline. It
+ended with no marker away from the tile edges, but five new shorts on M3 and M4 lay on
+the checker's tile lines, between restored nets, which sign-off would have found. The
+baseline rule counts every marker that the repaired block lacks. With the corner rule at
+30 nm on every layer, 33 untouched nets stayed moved, three more than the goal allows.
+
+In run 015 the settle stage took 7.9 minutes. Of the 79 untouched nets whose wires
+differed from release 1.0, the corner rule kept 14 on their repaired wires in the first
+round; the check found 20 new markers and 13 more nets took their repaired wires; in the
+second round the corner rule kept 2 and the check's one new marker 1; the third found
+none. 49 nets hold their release wires and 30 stay moved: 20 nets of the register ring
+node, 4 of the correlator and detector, three clock nets and three repair buffer nets.
+
+13.5 Timing, final database and GDS
+-----------------------------------
+
+The timing stage (section 8.11) times every mode at SS, TT and FF on a fresh extraction
+of the settled block. In run 015 every mode met its margins, so the input was kept:
+
+======= ======== ======== ======== ======= ======= =======
+Mode    Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
+======= ======== ======== ======== ======= ======= =======
+shift   +377.3   +498.7   +558.2   +25.5   +11.5   +1.2
+capture +25.3    +265.7   +389.7   +22.7   +11.5   +1.2
+func    +25.3    +265.7   +389.7   +25.5   +11.5   +1.2
+======= ======== ======== ======== ======= ======= =======
+
+The figures are worst slacks in ps, and every total negative slack is 0; they equal
+release 1.0's in every mode and corner but capture's hold at SS (+22.6 ps in release
+1.0). No net lacked an extraction, and there were no slew or capacitance violations. The
+stage took 3.9 minutes. The final stage (``flow/final.tcl``) and the GDS stage are those of release 1.0.
+
+13.6 ``make signoff`` minutes
+-----------------------------
+
+Run 015 ran ``make signoff NUM_THREADS=12`` from an empty build folder and built on the
+same folder at later commits (its record, section 3). Its stage minutes, from the
+commits at which each stage last ran:
+
+================================== ========= ===================================================
+Part                               Minutes   Note
+================================== ========= ===================================================
+release 1.0, synthesis to final    114.1     detailed route 41.3, global route repair 16.5,
+                                             setup repair 14.6, mode repair 13.3
+ECO, apply to GDS                  50.7      section 13.3 to 13.5; the check stage 32.8
+patched copy and its synthesis     2.5       ``eco_source`` 0.2, ``eco_synth`` 2.3
+views                              10.7      beside the sign-off run, three at a time
+sign-off run                       41        ``-j 9``, beside the views and the own checks;
+                                             routing was its longest check (40 minutes)
+================================== ========= ===================================================
+
+The build to the ECO's GDS thus takes about 167 minutes at 12 threads on an idle machine
+of 15 cores, and ``make signoff`` about 3.5 hours with its sign-off run.

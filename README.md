@@ -47,6 +47,48 @@ integration datasheet (`doc/integration.rst`).
 
 ## Status
 
+### Release 1.1
+
+Release 1.1 adds the read-only status register `st_sync` at address 0x22 (the
+sampling phase that the last detection locked, and the detect flag) to the routed
+release 1.0 block as an ECO: 23 new cells on sites that filler cells held, no start
+cell moved or removed, and only the nets that the ECO touched routed again
+(Implementation flow, section 13). Release 1.1 is not yet signed off: its release run
+of the sign-off command (`make signoff`, which now runs `signoff run
+signoff/fde_eco1.toml --release`) on the build of commit ede9718 had not ended at this
+commit. The sign-off run before it, on the build of commit 8d3ac99, passed 28 checks
+and failed only the goal on re-routed nets (81 for at most 80), which ede9718 addresses
+(`runs/015_eco.rst`, section 4).
+
+Run 015 ran `make signoff NUM_THREADS=12` from an empty build folder: release 1.0's
+stages rebuilt its final database and netlists with the same SHA-256 sums
+(`make release-1.0-check`), and the ECO's stages took 50.7 minutes from release 1.0's
+final database to the ECO's GDS, over the target of 45 (`runs/015_eco.rst`). The
+figures of the release 1.1 table below come from run 015 on the build of commit
+8d3ac99.
+
+| Target | Limit | Release 1.1 (run 015) | Source |
+|---|---|---|---|
+| Release 1.0 rebuilt | byte for byte | final database and both netlists equal (SHA-256) | `make release-1.0-check` |
+| ECO stages, release 1.0 database to GDS | 45 minutes | 50.7 minutes at 12 threads: missed | run 015 |
+| Cells added | at most 40 | 23, no start cell moved, resized or removed; 121 filler cells under them taken out | sign-off frozen |
+| Nets re-routed | at most 80 | 81 on 8d3ac99, where the comparison counts 50 touched and 30 untouched nets and 100 clock nets had lost their taper flags; ede9718 restores those | sign-off frozen, `make eco-compare` |
+| Ports, pins, pin order, outline, clock trees | unchanged | pass; the four new flops are the only new sinks | sign-off frozen |
+| Abstract (LEF) | unchanged | equal to release 1.0's byte for byte | `make eco-views` |
+| Bench of the patched copy | all pass | 18 of 18, and 24 of 24 on the netlists | sign-off bench, gatesim |
+| Equivalence with the patched RTL | pass | 6 of 6 | sign-off equiv |
+| Mutants and coverage, patched RTL | as release 1.0 | pass | sign-off mutants, coverage |
+| Setup and hold, every mode at SS, TT and FF | 0 ps | every item passes; flow setup +25.3 ps (SS), hold +1.2 ps (FF) | sign-off slack, flow |
+| Scan chains | 16, within 5 % | 1,806 to 1,809 flops (0.17 %); shift simulation passes | `make eco-scan-sim` |
+| Skew and insertion | 80 ps, 420 ps | core 53.6 ps, 362.4 to 366.3 ps; adc 29.1 ps, 265.3 to 269.9 ps (SS) | `make eco-clock-figures` |
+| Utilization, SLVT share | 54 %, 32 % | 53.85 % start, 57.84 % placed; 3.4 % SLVT | `make eco-fpcheck`, `make eco-figures` |
+| DRC, LVS, routing | pass | pass | sign-off |
+| Power on the workload | judged | 110.16 mW at SS | sign-off power |
+| Views read back | within 1 ps | every view passes | `make eco-views-check` |
+| Controller pulses, reset simulation | pass | pass | `make eco-occ-sdf`, `make eco-reset-sim` |
+
+### Release 1.0
+
 The block is signed off as release 1.0. The release run of the sign-off command
 (`signoff run signoff/fde.toml --release`, which allows no open item) on commit
 50904d6 judged the final database and GDS of run 013 and gave SIGNOFF PASS: 29
@@ -74,7 +116,7 @@ passed with run 013's figures (`runs/014_release.rst`). The release run above ju
 run 013's build folder, whose final database and netlist have the same SHA-256 sums as
 run 014's.
 
-## Targets
+## Targets of release 1.0
 
 Every figure below comes from run 013's final database unless its row names
 another. The sign-off rows are from the release run of the sign-off command on that
@@ -164,7 +206,7 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
@@ -181,30 +223,37 @@ pytest where they are missing.
 | `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
-| `make signoff` | everything to GDS, then `signoff run --record` beside the views, their read-back and the project's own checks |
+| `make signoff` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --record` beside the ECO's views, their read-back and the project's own checks |
+| `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
+| `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
+| `make eco` | the ECO's stages on release 1.0's final database: patch, window route, routing check, restore, settle, timing, final database (`build/eco1/`) |
+| `make eco-views`, `make eco-views-check` | the ECO's hand-off views and their read-back |
+| `make eco-timing-check` | each timing ECO repair session's figures against a fresh extraction (`eco-timing-check-bad`: the frozen sessions, which must fail) |
 
 ## Open items
 
-The pending list of the sign-off command holds no fde row. The open items are:
+The pending list of the sign-off command holds no row of a sign-off check. It holds
+one row of the project's own (`flow:eco1_minutes`). The open items are:
 
-- A clean `make signoff` took 5.8 hours in run 014 (4.6 hours to GDS, with detailed
-  routing 119 minutes, the global route repair 34, the mode repair 30 and the setup
-  repair 29, then the sign-off run 69 minutes beside the views and own checks), beside
-  a release run and an ECO trial on the same machine. It fits a working session when
-  started at its beginning, but not the five hours aimed at.
+- Release 1.1's ECO stages take 50.7 minutes from release 1.0's final database to the
+  GDS at 12 threads (run 015), against a target of 45. The window route of the touched
+  nets takes 1.8 minutes, but the window's router keeps no corner-to-corner spacing
+  against held wires, so the touched nets are routed again in the whole block (31
+  minutes, one sweep of the die). Three other ways missed as well (Implementation flow,
+  section 13.3).
+- 30 untouched nets keep wires that the ECO's router gave them, of 80 that the goal on
+  re-routed nets allows with the 50 touched ones; the settle stage's corner rule keeps
+  some of them moved where the deck might allow their release wires.
+- The timing ECO's repair branch (swaps, sizing, buffers, its re-route and settle) has
+  not changed a block: release 1.1 met every margin, and run 014's trial ran the frozen
+  branch. The parasitics fault that run 014 found is fixed in `flow/eco_timing.tcl`,
+  and `make eco-timing-check` shows each repair session timing on the extraction
+  (run 015).
+- The sign-off DRC judges 96 of the die's 480 windows. A build of the ECO on another
+  machine passed it with two corner spacing errors that run 015's build showed.
 - The global route repair's functional setup repair took hold at FF from 12.0 to
   5.6 ps, under the stage's 12 ps margin; the routed block still met hold
   (+1.2 ps at FF in OpenROAD), and sign-off passed it.
-- The timing ECO's repair branch has not served a run. A trial on run 013's routed
-  block with raised margins (Implementation flow, section 8.8) measured its cost: for
-  14 changed nets the re-route redid pin access for every instance (39.6 minutes at
-  3 threads) and swept the whole die in its first iteration (30 % after 31.6 minutes,
-  19.4 GB; stopped there). The trial also showed that after `repair_design` the
-  repair session no longer times on the extracted parasitics (FF hold -10.7 ps before
-  it, +4.1 ps after it, no cell changed). The re-route cost stands. The parasitics
-  fault comes from nets without wires, which the frozen sessions time without any
-  wire (Implementation flow, section 8.12), and `flow/eco_timing.tcl` times the ECO
-  block without it; its buffer and sizing branch has not yet changed a block.
 - The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
@@ -212,4 +261,6 @@ The pending list of the sign-off command holds no fde row. The open items are:
 - The power check's activity comes from a simulation without cell delays, so glitch
   power is left out, and every figure that rests on the SRAMs' typical-only timing
   and power views is an estimate.
-- `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files.
+- `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files,
+  and `flow/eco_reroute.tcl` repeats the router steps of `flow/drc_guard.tcl`, which
+  release 1.0's stages read and which therefore stays as it is.
