@@ -12,10 +12,10 @@ Release 1.1 adds the status register ``st_sync`` (address 0x22) to the routed re
    earlier attempts at the ECO's routing (section 9).
 
 The machine had 15 cores and 47 GB. The build folder started empty on commit ad72477
-and was built on as the ECO's routing changed, on commits 8a2d129, 7960a15 and 8d3ac99
+and was built on as the ECO's routing changed, on commits 8a2d129, 7960a15, 8d3ac99 and ede9718
 (section 3). Each time ``make signoff`` kept the stages whose inputs were unchanged by
 their content keys and ran the changed stage and every stage after it again, so the
-final build is the one that an empty folder gives at 8d3ac99, stage for stage. Section
+final build is the one that an empty folder gives at ede9718, stage for stage. Section
 8's CI run ran beside the first 16 minutes of the build and the check of section 7
 beside the ECO's first stages; nothing else ran on the machine.
 
@@ -52,7 +52,7 @@ eco/release_1.0.sha256`` passed on the rebuilt ``6_final.odb``, ``6_final.v`` an
 2. ECO stages
 =============
 
-The final build, commit 8d3ac99:
+The final build, commit ede9718:
 
 ============ ======= ======================================================================
 Stage        Minutes Result
@@ -66,17 +66,17 @@ eco_check    32.8    the touched nets routed again in the whole block: 1,858 s (
                      10.5 minutes, 60 router violations; one step on their tiles, 0 left);
                      whole-block check 98 s: 422 markers, all at the tile edges, no repair;
                      about 20 GB
-eco_restore  0.3     2,906 nets take their wires from before the check stage (2,903 with a
+eco_restore  0.2     3,005 nets take their wires from before the check stage (3,002 with a
                      non-default rule); 124 keep the new ones
-eco_settle   7.9     79 untouched nets differed from release 1.0; 49 take their release
+eco_settle   7.8     79 untouched nets differed from release 1.0; 49 take their release
                      wires back in three rounds, 30 stay moved
-eco_timing   3.9     every mode meets its margins at SS, TT and FF, input kept
-eco_final    3.1
-eco_gds      0.3
+eco_timing   3.3     every mode meets its margins at SS, TT and FF, input kept
+eco_final    3.0
+eco_gds      0.2
 ============ ======= ======================================================================
 
-From release 1.0's final database to the ECO's GDS the stages took 50.7 minutes at 12
-threads, over the target of 45; the whole-block route of the touched nets took 31 of
+From release 1.0's final database to the ECO's GDS the stages took 49.7 minutes at 12
+threads, over the target of 45 (50.7 on the build of 8d3ac99); the whole-block route of the touched nets took 31 of
 them. The ECO's timing, every figure in ps with total negative slack 0 everywhere:
 
 ======= ======== ======== ======== ======= ======= =======
@@ -109,8 +109,10 @@ ad72477      window pass; whole-block check, repair of 27     ``--only frozen``:
 7960a15      touched nets routed again in the whole block,    33 untouched nets moved:
              check clean; settle with the corner rule at      83, over 80; the sign-off
              30 nm on every layer: 46 of 79 back              run was stopped
-8d3ac99      the same with the corner rule at 20 nm on M1     30 moved, section 4
-             to M3: 49 of 79 back
+8d3ac99      the same with the corner rule at 20 nm on M1     30 moved; the sign-off run
+             to M3: 49 of 79 back                             counted 81 (section 4)
+ede9718      the same, with every clock net's taper flags     section 6
+             restored (3,005 nets)
 ============ ================================================ ==============================
 
 The sign-off run on the build of 8a2d129 failed drc with two errors of rules that stock
@@ -210,10 +212,26 @@ reset simulation, patched RTL  core, adc, ring and all pass
 6. Release run
 ==============
 
-``make signoff NUM_THREADS=12`` on commit ede9718 runs the ECO's restore stage and
-every stage after it again on this build, and then the sign-off command with the
-release bars (``signoff run signoff/fde_eco1.toml --release``). That run had not ended
-at the commit of this record.
+``make signoff NUM_THREADS=12`` on commit ede9718 ran the ECO's restore stage (3,005
+nets written again, 124 kept) and every stage after it again on this build, with the
+same settle result (49 of 79 back, 30 moved) and timing, and then the sign-off command
+with the release bars (``signoff run signoff/fde_eco1.toml --release -j 9``, 38
+minutes, beside the views and own checks, which passed again). Its verdict:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2301 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 81 (at most 80)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fde_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+So the restored taper flags did not change the count, and its 81st net is still not
+known: the comparison with release 1.0 finds 80 nets with other wires, and no untouched
+net other than the 30 has another wire encoding than in release 1.0. Release 1.1 is not
+signed off. The goal is listed in ``signoff/pending`` with this figure; a fifth routing
+attempt, which would have to move at most 29 untouched nets, was not made in this
+run.
 
 7. Check of the timing ECO's parasitics
 =======================================
@@ -279,7 +297,7 @@ taken from them at the time.
   the M1 to M3 corner spacing that the checker misses; sign-off's DRC and routing
   checks judge the result, and the DRC deck runs on 96 of the die's 480 windows.
 * The final build was started empty at ad72477 and built on at three later commits
-  (see the top), not started empty at 8d3ac99; the kept stages' inputs are the same by
+  (see the top), not started empty at ede9718; the kept stages' inputs are the same by
   content.
 * The 45-minute target of the ECO stages is missed (section 2).
 * The power check's activity comes from a simulation without cell delays, and the

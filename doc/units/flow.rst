@@ -1334,7 +1334,7 @@ new cell the pattern index and the preferred access points of a placed cell of i
 and it fails when a class has no placed cell.
 
 The figures below are from run 015 (``make signoff NUM_THREADS=12`` from an empty build
-folder, section 13.6), on the final build of commit 8d3ac99:
+folder, section 13.6), on the final build of commit ede9718:
 
 ========================= ==================================================================
 Step                      Run 015
@@ -1386,9 +1386,11 @@ route again keeps its shapes, but the router drops the taper flag of the via seg
 of every net with a non-default rule (the clock nets), so the database holds those wires
 changed, and the sign-off command's frozen check counted 2,923 re-routed nets on such a
 database. The restore stage (``flow/eco_restore.py``) gives each net whose shapes equal
-those before the check stage its wire from before, flags and all. In run 015 it took 0.3
-minutes: 2,906 nets (2,903 with a non-default rule) took their wires from before, and
-124 kept the new ones.
+those before the check stage its wire from before, flags and all. The database does not return the taper flags among a wire's opcodes, so every
+net with a non-default rule is compared by its shapes and written again, whatever its
+opcodes; on commit 7960a15 the stage compared opcodes first, and 100 clock nets kept
+wires without their taper flags. In run 015 it took 0.2 minutes: 3,005 nets (3,002
+with a non-default rule) took their wires from before, and 124 kept the new ones.
 
 The router routes the touched nets, but it also rips up and routes their neighbours,
 so untouched nets leave their release wires where nothing forced them to. The settle
@@ -1409,7 +1411,7 @@ the checker's tile lines, between restored nets, which sign-off would have found
 baseline rule counts every marker that the repaired block lacks. With the corner rule at
 30 nm on every layer, 33 untouched nets stayed moved, three more than the goal allows.
 
-In run 015 the settle stage took 7.9 minutes. Of the 79 untouched nets whose wires
+In run 015 the settle stage took 7.8 minutes. Of the 79 untouched nets whose wires
 differed from release 1.0, the corner rule kept 14 on their repaired wires in the first
 round; the check found 20 new markers and 13 more nets took their repaired wires; in the
 second round the corner rule kept 2 and the check's one new marker 1; the third found
@@ -1433,7 +1435,7 @@ func    +25.3    +265.7   +389.7   +25.5   +11.5   +1.2
 The figures are worst slacks in ps, and every total negative slack is 0; they equal
 release 1.0's in every mode and corner but capture's hold at SS (+22.6 ps in release
 1.0). No net lacked an extraction, and there were no slew or capacitance violations. The
-stage took 3.9 minutes. The final stage (``flow/final.tcl``) and the GDS stage are those of release 1.0.
+stage took 3.3 minutes. The final stage (``flow/final.tcl``) and the GDS stage are those of release 1.0.
 
 13.6 ``make signoff`` minutes
 -----------------------------
@@ -1447,12 +1449,12 @@ Part                               Minutes   Note
 ================================== ========= ===================================================
 release 1.0, synthesis to final    114.1     detailed route 41.3, global route repair 16.5,
                                              setup repair 14.6, mode repair 13.3
-ECO, apply to GDS                  50.7      section 13.3 to 13.5; the check stage 32.8
+ECO, apply to GDS                  49.7      section 13.3 to 13.5; the check stage 32.8
 patched copy and its synthesis     2.5       ``eco_source`` 0.2, ``eco_synth`` 2.3
 views                              10.7      beside the sign-off run, three at a time
 sign-off run                       41        ``-j 9``, beside the views and the own checks;
                                              routing was its longest check (40 minutes)
 ================================== ========= ===================================================
 
-The build to the ECO's GDS thus takes about 167 minutes at 12 threads on an idle machine
+The build to the ECO's GDS thus takes about 166 minutes at 12 threads on an idle machine
 of 15 cores, and ``make signoff`` about 3.5 hours with its sign-off run.

@@ -53,26 +53,25 @@ Release 1.1 adds the read-only status register `st_sync` at address 0x22 (the
 sampling phase that the last detection locked, and the detect flag) to the routed
 release 1.0 block as an ECO: 23 new cells on sites that filler cells held, no start
 cell moved or removed, and only the nets that the ECO touched routed again
-(Implementation flow, section 13). Release 1.1 is not yet signed off: its release run
-of the sign-off command (`make signoff`, which now runs `signoff run
-signoff/fde_eco1.toml --release`) on the build of commit ede9718 had not ended at this
-commit. The sign-off run before it, on the build of commit 8d3ac99, passed 28 checks
-and failed only the goal on re-routed nets (81 for at most 80), which ede9718 addresses
-(`runs/015_eco.rst`, section 4).
+(Implementation flow, section 13). Release 1.1 is not signed off. Its release run of
+the sign-off command (`make signoff`, which runs `signoff run signoff/fde_eco1.toml
+--release`) on the build of commit ede9718 passed 29 checks, the record of its figures
+among them, and failed only the project's own goal on re-routed nets: 81 for at most
+80 (`runs/015_eco.rst`, section 6). The goal stands in `signoff/pending`.
 
 Run 015 ran `make signoff NUM_THREADS=12` from an empty build folder: release 1.0's
 stages rebuilt its final database and netlists with the same SHA-256 sums
-(`make release-1.0-check`), and the ECO's stages took 50.7 minutes from release 1.0's
+(`make release-1.0-check`), and the ECO's stages took 49.7 minutes from release 1.0's
 final database to the ECO's GDS, over the target of 45 (`runs/015_eco.rst`). The
-figures of the release 1.1 table below come from run 015 on the build of commit
-8d3ac99.
+figures of the release 1.1 table below come from run 015 on the builds of commits
+8d3ac99 and ede9718, which differ only in the taper flags of clock nets.
 
 | Target | Limit | Release 1.1 (run 015) | Source |
 |---|---|---|---|
 | Release 1.0 rebuilt | byte for byte | final database and both netlists equal (SHA-256) | `make release-1.0-check` |
-| ECO stages, release 1.0 database to GDS | 45 minutes | 50.7 minutes at 12 threads: missed | run 015 |
+| ECO stages, release 1.0 database to GDS | 45 minutes | 49.7 minutes at 12 threads: missed | run 015 |
 | Cells added | at most 40 | 23, no start cell moved, resized or removed; 121 filler cells under them taken out | sign-off frozen |
-| Nets re-routed | at most 80 | 81 on 8d3ac99, where the comparison counts 50 touched and 30 untouched nets and 100 clock nets had lost their taper flags; ede9718 restores those | sign-off frozen, `make eco-compare` |
+| Nets re-routed | at most 80 | 81: missed (the comparison counts 50 touched and 30 untouched nets) | sign-off frozen, `make eco-compare` |
 | Ports, pins, pin order, outline, clock trees | unchanged | pass; the four new flops are the only new sinks | sign-off frozen |
 | Abstract (LEF) | unchanged | equal to release 1.0's byte for byte | `make eco-views` |
 | Bench of the patched copy | all pass | 18 of 18, and 24 of 24 on the netlists | sign-off bench, gatesim |
@@ -232,10 +231,15 @@ pytest where they are missing.
 
 ## Open items
 
-The pending list of the sign-off command holds no row of a sign-off check. It holds
-one row of the project's own (`flow:eco1_minutes`). The open items are:
+The pending list of the sign-off command holds one row, the goal on re-routed nets of
+release 1.1 (`fde_eco1:goals:nets_rerouted`), and one row of the project's own
+(`flow:eco1_minutes`). The open items are:
 
-- Release 1.1's ECO stages take 50.7 minutes from release 1.0's final database to the
+- Release 1.1 is not signed off: its release run (run 015, commit ede9718) failed only
+  the goal on re-routed nets, 81 for at most 80. The comparison with release 1.0 finds
+  80 changed nets (50 touched, 30 untouched); the check does not name its 81st.
+
+- Release 1.1's ECO stages take 49.7 minutes from release 1.0's final database to the
   GDS at 12 threads (run 015), against a target of 45. The window route of the touched
   nets takes 1.8 minutes, but the window's router keeps no corner-to-corner spacing
   against held wires, so the touched nets are routed again in the whole block (31
