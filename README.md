@@ -222,7 +222,7 @@ pytest where they are missing.
 | `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
-| `make signoff` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --record` beside the ECO's views, their read-back and the project's own checks |
+| `make signoff` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
 | `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
 | `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
 | `make eco` | the ECO's stages on release 1.0's final database: patch, window route, routing check, restore, settle, timing, final database (`build/eco1/`) |
