@@ -299,7 +299,8 @@ mutants:
 # Continuous integration
 # =============================================================================
 # Release 1.1's patched copy adds its own function checks, model tests, ring
-# unit bench and reset simulation to the second make. Two makes share the CI's jobs. The chain runs synthesis through the
+# unit bench and reset simulation to the second make, with the bad cases of
+# the ECO's route comparison and corner check. Two makes share the CI's jobs. The chain runs synthesis through the
 # legalized placement on its make's own job, and then the early sign-off
 # beside the flow checks, which take the jobs that the other make frees. The
 # function checks, the model tests, the unit benches, the simulations and the
@@ -319,7 +320,7 @@ ci-chain:
 
 ci-checks:
 	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \
-	  eco-mutants eco-model eco-unit-ring eco-reset-sim
+	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)

@@ -57,34 +57,31 @@ $(ECO_DIR)/1_apply.odb: $(ECO_BASE) $(ECO_CHAINS) flow/eco_apply.py $(ECO_GATES)
 # =============================================================================
 # Routing
 # =============================================================================
-# The touched nets are routed in a window, with every other net held. The
-# routing check of the whole block then finds and repairs the markers that the
-# router missed against the held wires, with every net free. With
-# ECO_REPAIR_PASSES above 0, the router's checker on the window first gives the
-# nets at its markers to that many more window passes, whose neighbours are
-# free. That option is off: in a trial with held neighbours, four passes took
-# 38 minutes and left 7 markers. The touched set comes from a comparison of
-# pins with release 1.0, so the same commands serve after a timing repair.
+# The touched nets are routed in a window, with every other net held, in
+# passes until no routed corner stands closer than the deck's 20 nm to another
+# and the router leaves no marker (flow/eco_route.sh). The touched set comes
+# from a comparison of pins with release 1.0, so the same commands serve
+# after a timing repair.
 export ECO_ROUTE_STEPS   := 8
+export ECO_CORNER_PASSES := 6
 ECO_REPORT_THREADS       := 4
-export ECO_REPAIR_PASSES := 0
 
-ECO_ROUTE_FILES := flow/eco_route.sh flow/eco_window.py flow/eco_route.tcl flow/eco_splice.py scripts/compare_routes.py
+ECO_ROUTE_FILES := flow/eco_route.sh flow/eco_window.py flow/eco_route.tcl flow/eco_splice.py flow/eco_corners.py \
+                   flow/eco_corner_check.py scripts/compare_routes.py
 eco_route = env IN_DB=$(1) REF_DB=$(ECO_BASE) OUT_DB=$(2) ECO_ROUTE_DIR=$(3) OPENROAD=$(OPENROAD) sh flow/eco_route.sh
-# The check stage first routes the touched nets again in the whole block
-# (flow/eco_reroute.tcl), since against held wires the window's router misses
-# corner-to-corner spacing, and then runs the routing check with its repair.
-eco_check = env IN_DB=$(1) OUT_DB=$(2:.odb=_rerouted.odb) ECO_TOUCHED=$(3) $(OPENROAD) -exit flow/eco_reroute.tcl && \
-            env IN_DB=$(2:.odb=_rerouted.odb) OUT_DB=$(2) $(OPENROAD) -exit flow/drc_guard.tcl
+# The router's checker on the union of the route's windows. It routes
+# nothing: a marker away from the checker's tile edges fails it.
+eco_check = (env IN_DB=$(1) ECO_CHECK_BOX=$(3) ECO_CHECK_REPORT=$(2:.odb=.drc) $(OPENROAD) -python -exit flow/eco_check.py && \
+             cp $(1) $(2))
 
 $(ECO_DIR)/2_route.odb: $(ECO_DIR)/1_apply.odb $(ECO_BASE) $(ECO_ROUTE_FILES) FORCE
 	@$(STAGE) eco_route $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
-	  ECO_ROUTE_STEPS ECO_REPAIR_PASSES \
+	  ECO_ROUTE_STEPS ECO_CORNER_PASSES \
 	  -- $(call eco_route,$<,$@,$(ECO_DIR)/route)
 
-$(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/route/pass1/nets.txt flow/eco_reroute.tcl flow/drc_guard.tcl FORCE
-	@$(STAGE) eco_check $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS DRC_REPAIR_STEPS \
-	  -- sh -c '$(call eco_check,$<,$@,$(ECO_DIR)/route/pass1/nets.txt)'
+$(ECO_DIR)/3_check.odb: $(ECO_DIR)/2_route.odb $(ECO_DIR)/route/windows.txt flow/eco_check.py FORCE
+	@$(STAGE) eco_check $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS \
+	  -- sh -c '$(call eco_check,$<,$@,$(ECO_DIR)/route/windows.txt)'
 
 # The check's repair writes every net of the block back, and drops the taper
 # flag of the via segments of the nets with a non-default rule. Every net
@@ -102,11 +99,11 @@ $(ECO_DIR)/3_restore.odb: $(ECO_DIR)/3_check.odb $(ECO_DIR)/2_route.odb flow/eco
 eco_settle = env IN_DB=$(1) REF_DB=$(ECO_BASE) ECO_TOUCHED=$(2) OUT_DB=$(3) OPENROAD=$(OPENROAD) sh flow/eco_settle.sh
 ECO_SETTLE_FILES := flow/eco_settle.sh flow/eco_settle.py
 
-$(ECO_DIR)/3_settle.odb: $(ECO_DIR)/3_restore.odb $(ECO_BASE) $(ECO_DIR)/route/pass1/nets.txt $(ECO_SETTLE_FILES) FORCE
+$(ECO_DIR)/3_settle.odb: $(ECO_DIR)/3_restore.odb $(ECO_BASE) $(ECO_DIR)/route/routed.txt $(ECO_SETTLE_FILES) flow/eco_corners.py FORCE
 	@$(STAGE) eco_settle $@ --in $(STAGE_INPUTS) --env SIGNAL_LAYERS CTS_LAYERS \
-	  -- $(call eco_settle,$<,$(ECO_DIR)/route/pass1/nets.txt,$@)
+	  -- $(call eco_settle,$<,$(ECO_DIR)/route/routed.txt,$@)
 
-$(ECO_DIR)/route/pass1/nets.txt: $(ECO_DIR)/2_route.odb ;
+$(ECO_DIR)/route/pass1/nets.txt $(ECO_DIR)/route/routed.txt $(ECO_DIR)/route/windows.txt: $(ECO_DIR)/2_route.odb ;
 
 # =============================================================================
 # Timing
@@ -131,19 +128,19 @@ for mode in $(ECO_MODES); do \
   db=$(1)/$$mode.odb; name=$$mode; \
 done; \
 $(call eco_route,$$db,$(1)/routed.odb,$(1)/route); \
-$(call eco_check,$(1)/routed.odb,$(1)/checked.odb,$(1)/route/pass1/nets.txt); \
+$(call eco_check,$(1)/routed.odb,$(1)/checked.odb,$(1)/route/windows.txt); \
 $(call eco_restore,$(1)/checked.odb,$(1)/routed.odb,$(1)/restored.odb); \
-$(call eco_settle,$(1)/restored.odb,$(1)/route/pass1/nets.txt,$(3)); \
+$(call eco_settle,$(1)/restored.odb,$(1)/route/routed.txt,$(3)); \
 $(call eco_timing_extract,$(1),$(3),output) \
 $(call eco_timing_reports,$(1),$(3),output) \
 ! grep -q "needs repair" $(1)/output_*.log
 endef
 
-$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_settle.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/drc_guard.tcl flow/eco_reroute.tcl \
+$(ECO_DIR)/4_timing.odb: $(ECO_DIR)/3_settle.odb $(ECO_BASE) $(ECO_TIMING_IN) $(ECO_ROUTE_FILES) flow/eco_check.py \
                           flow/eco_restore.py $(ECO_SETTLE_FILES) FORCE
 	@$(STAGE) eco_timing $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env DONT_USE REPAIR_PASSES REPAIR_TNS \
 	  REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS ECO_MODES ECO_ROUTE_STEPS \
-	  ECO_REPAIR_PASSES DRC_REPAIR_STEPS \
+	  ECO_CORNER_PASSES \
 	  -- sh -c '$(call eco_timing_stage,$(ECO_DIR)/timing,$<,$@)'
 
 # =============================================================================
@@ -167,8 +164,8 @@ ECO_KEEP  := -o $(ECO_FINAL) -o $(ECO_DIR)/6_final.gds
 ECO_VIEWS := FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_DIR)/6_final.gds FINAL_NET=$(ECO_DIR)/6_final.v \
              VIEWS=$(ECO_DIR)/views VIEW_REPORTS=$(ECO_DIR)/views_report READBACK=$(ECO_DIR)/views_check
 
-.PHONY: eco-compare eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures eco-scan-case eco-scan-sim eco-occ-sdf \
-        eco-own-checks signoff
+.PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
+        eco-scan-case eco-scan-sim eco-occ-sdf eco-own-checks signoff
 
 eco-views: $(ECO_FINAL)
 	$(MAKE) $(ECO_KEEP) -k -j3 views $(ECO_VIEWS) NUM_THREADS=1
@@ -199,9 +196,38 @@ eco-occ-sdf: $(ECO_FINAL) $(LIBS_SS) $(LIBS_FF)
 # Nets whose wires differ from release 1.0, the touched ones apart from the
 # others, and no net unrouted or open
 eco-compare: $(ECO_FINAL)
-	$(OPENROAD) -python -exit scripts/compare_routes.py $(ECO_BASE) $(ECO_FINAL) --touched $(ECO_DIR)/route/pass1/nets.txt
+	$(OPENROAD) -python -exit scripts/compare_routes.py $(ECO_BASE) $(ECO_FINAL) --touched $(ECO_DIR)/route/pass1/nets.txt \
+	  --max-rerouted 80
 
-ECO_OWN_CHECKS := eco-compare release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
+# The bad case is a small routed block twice. In the second, net patched has
+# its M2 patch on the other side of its via, as u_ring.frame_addr[6]_reg_D had
+# in run 015, and net tapered has lost the taper flag of its via paths. The
+# frozen check counts the first as re-routed and not the second, so the
+# comparison must count exactly one.
+ECO_COMPARE_CASE := tests/cases/eco
+ECO_COMPARE_BAD  := $(ECO_DIR)/compare_bad
+
+eco-compare-bad:
+	@mkdir -p $(ECO_COMPARE_BAD)
+	for side in before after; do \
+	  env IN_DEF=$(ECO_COMPARE_CASE)/compare_$$side.def OUT_DB=$(ECO_COMPARE_BAD)/$$side.odb \
+	    $(OPENROAD) -exit $(ECO_COMPARE_CASE)/load_compare_case.tcl > $(ECO_COMPARE_BAD)/load_$$side.log 2>&1 \
+	    || { tail $(ECO_COMPARE_BAD)/load_$$side.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/expect_failure.py "COMPARE moved patched" "nets re-routed: 1, more than 0" -- \
+	  $(OPENROAD) -python -exit scripts/compare_routes.py $(ECO_COMPARE_BAD)/before.odb \
+	    $(ECO_COMPARE_BAD)/after.odb --max-rerouted 0
+
+# Corner spacing check on two toy blocks: one with five corner pairs inside
+# the rule, one with pairs at it and cases that do not count
+eco-corners-bad:
+	OPENROAD=$(OPENROAD) sh tests/cases/eco/corner_case.sh $(ECO_DIR)/corner_case
+
+# The two DEFs are regenerated from the kit's LEFs.
+eco-compare-case:
+	$(OPENROAD) -python -exit $(ECO_COMPARE_CASE)/make_compare_case.py
+
+ECO_OWN_CHECKS := eco-compare eco-compare-bad eco-corners-bad release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
                   eco-fpcheck fpcheck-bad eco-figures eco-scan-case eco-occ-sdf occ eco-reset-sim eco-scan-sim
 
 eco-own-checks:

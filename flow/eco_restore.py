@@ -35,7 +35,7 @@ def fail(message):
 
 
 def encoding(wire):
-    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.count())]
+    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
 
 
 def wire_shapes(net):
@@ -80,10 +80,7 @@ for net in block.getNets():
     old = before.findNet(name)
     if old is None or old.getWire() is None:
         fail(f"net {name} has wires after the check but none before it")
-    # The taper flags of a net with a non-default rule are not among the
-    # opcodes that the database returns, so such a net is compared by its
-    # shapes and written again whatever its encoding.
-    if net.getNonDefaultRule() is None and encoding(net.getWire()) == encoding(old.getWire()):
+    if encoding(net.getWire()) == encoding(old.getWire()):
         continue
     if wire_shapes(net) != wire_shapes(old):
         rerouted.append(name)

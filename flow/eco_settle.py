@@ -54,7 +54,7 @@ def fail(message):
 
 
 def encoding(wire):
-    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.count())]
+    return [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
 
 
 def read(path):
@@ -100,6 +100,9 @@ for net in repaired.getNets():
     if encoding(net.getWire()) != encoding(old.getWire()):
         candidates.append(name)
 report(f"{len(candidates)} untouched nets of the repaired block differ from the reference")
+if not candidates and not BASELINE:
+    report("nothing to settle")
+    sys.exit(4)
 if BASELINE and os.path.samefile(IN_DB, REPAIRED_DB):
     for name in candidates:
         set_wire(block.findNet(name), reference.findNet(name))
@@ -110,63 +113,27 @@ report(f"{len(restored)} of them hold their reference wires in this round")
 # -----------------------------------------------------------------------------
 # Corners near changed wires
 # -----------------------------------------------------------------------------
-# The router's checker does not report corner-to-corner spacing between
-# routed wires on M2 and M3 that the kit's deck finds (M1.S.6 to M3.S.6: 20 nm,
-# Euclidean; M4 and above may not bend and have no such rule). A restored net
-# with a corner on M1 to M3 closer than ECO_SETTLE_CORNER (20 nm) in x and in
-# y to a corner of a changed wire therefore takes its repaired wire again
-# before the check, which covers every pair closer than 20 nm. Changed wires
+# The router's checker does not report the deck's corner-to-corner spacing
+# (M2.S.6 and M3.S.6), so a restored net with a convex corner closer than
+# 20 nm to one of a changed wire takes its repaired wire again before the
+# check. The rule is the route stage's (flow/eco_corners.py). Changed wires
 # are those of the touched nets and of the nets that hold repaired wires.
-# Parallel neighbours are left to the checker, which sees their spacing.
-CORNER = int(round(float(os.environ.get("ECO_SETTLE_CORNER", "0.02")) * block.getDbUnitsPerMicron()))
-CORNER_LAYERS = {"M1", "M2", "M3"}
-
-
-def metal_boxes(net):
-    """Boxes of a net's wire on routing layers, via enclosures included."""
-    boxes = []
-    wire = net.getWire()
-    if wire is None:
-        return boxes
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() or item.getVia()
-                x, y = shape.point.getX(), shape.point.getY()
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is not None and layer.getType() == "ROUTING":
-                        boxes.append((layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
-            else:
-                box = item.getBox()
-                boxes.append((item.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return boxes
-
-
-def diagonal_near(a, b):
-    dx = max(b[1] - a[3], a[1] - b[3])
-    dy = max(b[2] - a[4], a[2] - b[4])
-    return a[0] == b[0] and a[0] in CORNER_LAYERS and 0 < dx < CORNER and 0 < dy < CORNER
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_corners  # noqa: E402
 
 
 def settle_corners():
-    changed = {}
-    for name in touched | (set(candidates) - restored):
+    changed = touched | (set(candidates) - restored)
+    shapes = eco_corners.Shapes()
+    for name in changed | restored:
         net = block.findNet(name)
         if net is not None:
-            for box in metal_boxes(net):
-                changed.setdefault(box[0], []).append(box)
+            for box in eco_corners.wire_boxes(net.getWire()):
+                shapes.add(f"net:{name}", box)
     back = set()
-    for name in sorted(restored):
-        for box in metal_boxes(block.findNet(name)):
-            if any(diagonal_near(box, other) for other in changed.get(box[0], ())):
-                back.add(name)
-                break
+    for layer, owner, point, other, other_point, distance in eco_corners.hits(shapes, [f"net:{name}" for name in restored]):
+        if other[4:] in changed:
+            back.add(owner[4:])
     for name in back:
         set_wire(block.findNet(name), repaired.findNet(name))
         print(f"ECO-SETTLE keeps the repaired wire of {name}: a corner near a changed wire", flush=True)

@@ -13,8 +13,14 @@ mkdir -p "$work"
 export REPAIRED_DB="$IN_DB"
 
 echo "ECO-SETTLE round 0: baseline of $IN_DB"
+status=0
 env OUT_DB="$work/round0.odb" ECO_SETTLE_REPORT="$work/round0.drc" ECO_SETTLE_BASELINE= \
-  $openroad -python -exit flow/eco_settle.py || { echo "ECO-SETTLE ERROR round 0 failed"; exit 1; }
+  $openroad -python -exit flow/eco_settle.py || status=$?
+case $status in
+  0) ;;
+  4) cp "$IN_DB" "$OUT_DB"; exit 0 ;;
+  *) echo "ECO-SETTLE ERROR round 0 failed"; exit 1 ;;
+esac
 
 db=$IN_DB
 round=1

@@ -8,6 +8,9 @@ import time
 import odb
 import openroad
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_corners  # noqa: E402
+
 IN_DB      = os.environ["IN_DB"]
 REF_DB     = os.environ.get("REF_DB", "")
 REPAIR     = os.environ.get("ECO_REPAIR_NETS", "")
@@ -296,6 +299,69 @@ for net in block.getNets() if FREE_REACH > 0 else ():
     if (any(is_near("pin", corners(iterm.getBBox())) for iterm in net.getITerms())
             or any(is_near(layer, box) for layers, box in boxes for layer in layers)):
         free_nets.add(net.getName())
+
+# -----------------------------------------------------------------------------
+# Corner keep-outs
+# -----------------------------------------------------------------------------
+# The router keeps no corner-to-corner spacing against held wires (20 nm on
+# M2 and M3, 40 nm above, flow/eco_corners.py). Where an earlier pass met a
+# held corner (ECO_KEEPOUT_POINTS, "layer x y" a line), each convex corner of
+# held metal on that layer within ECO_KEEPOUT_RADIUS gets a square blockage
+# on its diagonal, so large that the router's minimum spacing to it keeps a
+# routed corner out of the rule's square (8 nm on M2 and M3). It also bars the
+# adjacent track beside the held line end, so keep-outs at every held corner
+# near the guides (58,120 of 2 nm on the st_sync ECO) left 17 markers at pin
+# access.
+POINTS_FILE = os.environ.get("ECO_KEEPOUT_POINTS", "")
+RADIUS = int(float(os.environ.get("ECO_KEEPOUT_RADIUS", "0.3")) * dbu)
+
+
+def keepout_size(layer):
+    return eco_corners.SPACINGS[layer.getName()] - int(layer.getSpacing() / 2 ** 0.5)
+
+
+points = {}
+if POINTS_FILE and os.path.exists(POINTS_FILE):
+    with open(POINTS_FILE) as handle:
+        for line in handle:
+            layer, x, y = line.split()
+            points.setdefault(layer, Region(RADIUS / dbu)).add((int(x), int(y), int(x), int(y)))
+def wanted(layer, box):
+    return layer in points and points[layer].meets(box)
+
+
+held_metal = eco_corners.Shapes()
+for net in block.getNets() if points else ():
+    if net.isSpecial() or net.getName() in touched or net.getName() in free_nets:
+        continue
+    for box in eco_corners.wire_boxes(net.getWire()):
+        if wanted(box[0], box[1:]):
+            held_metal.add(f"net:{net.getName()}", box)
+for inst in block.getInsts() if points else ():
+    if not meets(inst.getBBox(), outer):
+        continue
+    for owner, box in eco_corners.cell_boxes(inst):
+        if owner[4:] in touched or owner[4:] in free_nets:
+            continue
+        if wanted(box[0], box[1:]):
+            held_metal.add(owner, box)
+keepouts = 0
+keepout_lines = []
+layers_of_tech = block.getDataBase().getTech()
+for owner in held_metal.owners:
+    for layer, x, y, toward_x, toward_y in held_metal.corners(owner):
+        if not wanted(layer, (x, y, x, y)):
+            continue
+        tech_layer = layers_of_tech.findLayer(layer)
+        size = keepout_size(tech_layer)
+        odb.dbObstruction_create(block, tech_layer, min(x, x + toward_x * size), min(y, y + toward_y * size),
+                                 max(x, x + toward_x * size), max(y, y + toward_y * size))
+        print(f"ECO-WINDOW keep-out {layer} ({x / dbu:.3f}, {y / dbu:.3f}) of {owner}")
+        keepout_lines.append(f"{layer} {x} {y} {owner}\n")
+        keepouts += 1
+with open(NETS_FILE + ".keepouts", "w") as handle:
+    handle.writelines(keepout_lines)
+report(f"{keepouts} corner keep-outs")
 
 held_nets = 0
 shapes = 0

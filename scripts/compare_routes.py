@@ -10,7 +10,17 @@ parser = argparse.ArgumentParser()
 parser.add_argument("before")
 parser.add_argument("after")
 parser.add_argument("--touched", help="file of touched net names, one a line")
+parser.add_argument("--max-rerouted", type=int, help="fail when more nets than this count as re-routed")
 args = parser.parse_args()
+
+# Raw wire encoding
+OPCODE_MASK = 0x1F
+RECT_CODE   = 14
+
+# Decoder steps
+DECODER     = odb.dbWireDecoder
+PATH_STARTS = (DECODER.PATH, DECODER.SHORT, DECODER.VWIRE, DECODER.JUNCTION)
+POINTS      = (DECODER.POINT, DECODER.POINT_EXT)
 
 
 def read(path):
@@ -25,7 +35,8 @@ def pin_names(net):
 
 
 def wire_shapes(net):
-    """Raw wire shapes: (layer, box) for wires and patches, (via, point) for vias."""
+    """Wire segments as (layer, box) and vias as (via, x, y). The path
+    iterator leaves out patches (RECT) and rules (TAPER)."""
     rects, vias = [], []
     wire = net.getWire()
     if wire is None:
@@ -46,46 +57,126 @@ def wire_shapes(net):
     return rects, vias
 
 
-def union(boxes):
-    """Canonical form of a union of boxes: horizontal slabs with their x spans,
-    where equal neighbouring slabs are merged."""
-    ys = sorted({y for box in boxes for y in (box[1], box[3])})
-    slabs = []
-    for low, high in zip(ys, ys[1:]):
-        spans = sorted((box[0], box[2]) for box in boxes if box[1] <= low and box[3] >= high)
-        merged = []
-        for left, right in spans:
-            if merged and left <= merged[-1][1]:
-                merged[-1][1] = max(merged[-1][1], right)
+# =============================================================================
+# Routing as the frozen check sees it
+# =============================================================================
+# The sign-off's frozen check reads both layouts as DEF. For each net it
+# compares the set of vias, the set of patches (RECT) and the wire centre lines
+# merged by layer and taper flag, and it counts a net with wires on one side
+# only. Extensions, the order and split of paths, wire types, pins and the
+# taper flags of via and patch paths do not count.
+#
+# The path iterator leaves out patches and taper flags, so the wire is decoded
+# here. The decoder cannot hand a patch's offsets to Python, so they come from
+# the raw encoding.
+def patch_offsets(wire):
+    offsets = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & OPCODE_MASK == RECT_CODE:
+            offsets.append(tuple(wire.getData(index + step) for step in range(4)))
+    return offsets
+
+
+def merge(lines):
+    """Union of collinear spans: {(layer, taper, axis, offset): [(low, high)]}."""
+    merged = []
+    for key, spans in lines.items():
+        spans.sort()
+        joined = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], high)
             else:
-                merged.append([left, right])
-        spans = tuple(tuple(span) for span in merged)
-        if not spans:
-            continue
-        if slabs and slabs[-1][1] == low and slabs[-1][2] == spans:
-            slabs[-1] = (slabs[-1][0], high, spans)
-        else:
-            slabs.append((low, high, spans))
-    return tuple(slabs)
+                joined.append([low, high])
+        merged.extend((*key, low, high) for low, high in joined)
+    return frozenset(merged)
 
 
-def geometry(net):
-    rects, vias = wire_shapes(net)
-    layers = {}
-    for layer, *box in rects:
-        layers.setdefault(layer, []).append(box)
-    return ({layer: union(boxes) for layer, boxes in layers.items()},
-            sorted((via.getName(), x, y) for via, x, y in vias))
+def routing(net):
+    """Vias, patches and merged centre lines of a net's wire."""
+    wire = net.getWire()
+    if wire is None:
+        return frozenset(), frozenset(), frozenset()
+    rule = net.getNonDefaultRule()
+    vias = set()
+    patches = set()
+    lines = {}
+    offsets = None
+    decoder = DECODER()
+    decoder.begin(wire)
+    while True:
+        step = decoder.next()
+        if step == DECODER.END_DECODE:
+            break
+
+        # Path start, tapered where a net with a rule leaves it
+        if step in PATH_STARTS:
+            layer = decoder.getLayer()
+            taper = "TAPER" if rule is not None and decoder.peek() != DECODER.RULE else ""
+            point = None
+            count = 0
+
+        # Rule of a path other than the net's own
+        elif step == DECODER.RULE:
+            other = decoder.getRule().getNonDefaultRule()
+            if count == 0 and other is not None and (rule is None or other.getName() != rule.getName()):
+                taper = f"TAPERRULE {other.getName()}"
+
+        # Wires
+        elif step in POINTS:
+            count += 1
+            x, y = decoder.getPoint() if step == DECODER.POINT else decoder.getPoint_ext()[:2]
+            if point is not None and (x, y) != point:
+                if y == point[1]:
+                    key = (layer.getName(), taper, "x", y)
+                    span = (min(x, point[0]), max(x, point[0]))
+                else:
+                    key = (layer.getName(), taper, "y", x)
+                    span = (min(y, point[1]), max(y, point[1]))
+                lines.setdefault(key, []).append(span)
+            point = (x, y)
+
+        # Vias, after which the path goes on on the via's other layer
+        elif step in (DECODER.VIA, DECODER.TECH_VIA):
+            count += 1
+            via = decoder.getVia() if step == DECODER.VIA else decoder.getTechVia()
+            name = via.getName()
+            if step == DECODER.VIA and via.isViaRotated():
+                name = f"{(via.getTechVia() or via.getBlockVia()).getName()} {via.getOrient()}"
+            vias.add((name, *point))
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+
+        # Patches
+        elif step == DECODER.RECT:
+            count += 1
+            if offsets is None:
+                offsets = iter(patch_offsets(wire))
+            left, bottom_edge, right, top = next(offsets)
+            patches.add((layer.getName(), point[0] + left, point[1] + bottom_edge,
+                         point[0] + right, point[1] + top))
+    return frozenset(vias), frozenset(patches), merge(lines)
 
 
-def same_wires(net, other):
-    raw = wire_shapes(net)
-    raw_other = wire_shapes(other)
-    key = (sorted(raw[0]), sorted((via.getName(), x, y) for via, x, y in raw[1]))
-    key_other = (sorted(raw_other[0]), sorted((via.getName(), x, y) for via, x, y in raw_other[1]))
-    return key == key_other or geometry(net) == geometry(other)
+def shapes(net):
+    """What the frozen check compares of a net: a special net's boxes too."""
+    found = routing(net)
+    if not net.isSpecial():
+        return found
+    boxes = set()
+    for special in net.getSWires():
+        for box in special.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                boxes.add((via.getName(), *box.getViaXY()))
+            else:
+                boxes.add((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return (frozenset(boxes),) + found
 
 
+# =============================================================================
+# Connection of a changed net
+# =============================================================================
 def touches(box, other):
     return not (box[2] < other[0] or other[2] < box[0] or box[3] < other[1] or other[3] < box[1])
 
@@ -154,34 +245,49 @@ else:
 # =============================================================================
 # Compare
 # =============================================================================
+# Special nets count when their shapes differ, but are not checked for
+# connection: their pins are the supply pins of every cell.
 failures = []
 changed_touched = []
 moved = []
 for net in after.getNets():
-    if net.isSpecial():
-        continue
     name = net.getName()
     pins = net.getITermCount() + net.getBTermCount()
-    if pins >= 2 and net.getWire() is None:
+    if not net.isSpecial() and pins >= 2 and net.getWire() is None:
         failures.append(f"net {name} is unrouted")
         continue
     old = before.findNet(name)
-    if old is not None and not old.isSpecial() and same_wires(net, old):
+    found = shapes(net)
+    if old is None and not any(found):
+        continue
+    if old is not None and shapes(old) == found:
         continue
     if name in touched:
         changed_touched.append(name)
     else:
         moved.append(name)
-    if pins >= 2 and is_open(net):
+    if not net.isSpecial() and pins >= 2 and is_open(net):
         failures.append(f"net {name} is open")
 
-unchanged_touched = sorted(touched - set(changed_touched))
+# Nets of the reference that are gone, with their wires
+removed = sorted(net.getName() for net in before.getNets()
+                 if after.findNet(net.getName()) is None and any(shapes(net)))
+
+rerouted = len(changed_touched) + len(moved) + len(removed)
+if args.max_rerouted is not None and rerouted > args.max_rerouted:
+    failures.append(f"nets re-routed: {rerouted}, more than {args.max_rerouted}")
+
+unchanged_touched = sorted(touched - set(changed_touched) - set(removed))
 print(f"COMPARE touched nets: {len(touched)}, with new wires: {len(changed_touched)}, unchanged: {len(unchanged_touched)}")
 for name in unchanged_touched:
     print(f"COMPARE touched net kept its wires: {name}")
 print(f"COMPARE untouched nets whose wires changed: {len(moved)}")
 for name in sorted(moved):
     print(f"COMPARE moved {name}")
+print(f"COMPARE nets removed with their wires: {len(removed)}")
+for name in removed:
+    print(f"COMPARE removed {name}")
+print(f"COMPARE nets re-routed, as the frozen check counts them: {rerouted}")
 for failure in failures:
     print(f"COMPARE FAIL {failure}")
 if failures:
