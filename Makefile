@@ -320,7 +320,7 @@ ci-chain:
 
 ci-checks:
 	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \
-	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad
+	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad eco-corner-deck-bad
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)

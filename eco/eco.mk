@@ -164,7 +164,7 @@ ECO_KEEP  := -o $(ECO_FINAL) -o $(ECO_DIR)/6_final.gds
 ECO_VIEWS := FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_DIR)/6_final.gds FINAL_NET=$(ECO_DIR)/6_final.v \
              VIEWS=$(ECO_DIR)/views VIEW_REPORTS=$(ECO_DIR)/views_report READBACK=$(ECO_DIR)/views_check
 
-.PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
+.PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-corner-deck eco-corner-deck-bad eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
         eco-scan-case eco-scan-sim eco-occ-sdf eco-own-checks signoff
 
 eco-views: $(ECO_FINAL)
@@ -223,11 +223,27 @@ eco-compare-bad:
 eco-corners-bad:
 	OPENROAD=$(OPENROAD) sh tests/cases/eco/corner_case.sh $(ECO_DIR)/corner_case
 
+# The deck's corner rules (M2.S.6, M3.S.6) over the union of the route's
+# windows, where sign-off's DRC judges only a sample of windows, and on two
+# toy blocks generated here
+ECO_DECK      = $(PYTHON_EXE) scripts/corner_deck.py
+ECO_DECK_CASE := $(ECO_DIR)/corner_deck
+
+eco-corner-deck: $(ECO_DIR)/6_final.gds
+	$(ECO_DECK) $< --top $(TOP) --box $(ECO_DIR)/route/windows.txt --report $(ECO_DIR)/corner_deck.txt
+
+eco-corner-deck-bad:
+	@mkdir -p $(ECO_DECK_CASE)
+	$(PYTHON_EXE) tests/cases/eco/make_corner_gds.py $(ECO_DECK_CASE)
+	$(ECO_DECK) $(ECO_DECK_CASE)/corner_good.gds --top corner_case --box "0 0 4000 2000" --report $(ECO_DECK_CASE)/good.txt
+	$(PYTHON) scripts/expect_failure.py "CORNER-DECK FAIL 2 markers" -- \
+	  $(ECO_DECK) $(ECO_DECK_CASE)/corner_bad.gds --top corner_case --box "0 0 4000 2000" --report $(ECO_DECK_CASE)/bad.txt
+
 # The two DEFs are regenerated from the kit's LEFs.
 eco-compare-case:
 	$(OPENROAD) -python -exit $(ECO_COMPARE_CASE)/make_compare_case.py
 
-ECO_OWN_CHECKS := eco-compare eco-compare-bad eco-corners-bad release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
+ECO_OWN_CHECKS := eco-compare eco-compare-bad eco-corners-bad eco-corner-deck eco-corner-deck-bad release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
                   eco-fpcheck fpcheck-bad eco-figures eco-scan-case eco-occ-sdf occ eco-reset-sim eco-scan-sim
 
 eco-own-checks:
