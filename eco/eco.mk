@@ -164,7 +164,7 @@ ECO_KEEP  := -o $(ECO_FINAL) -o $(ECO_DIR)/6_final.gds
 ECO_VIEWS := FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_DIR)/6_final.gds FINAL_NET=$(ECO_DIR)/6_final.v \
              VIEWS=$(ECO_DIR)/views VIEW_REPORTS=$(ECO_DIR)/views_report READBACK=$(ECO_DIR)/views_check
 
-.PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-corner-deck eco-corner-deck-bad eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
+.PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-corner-deck eco-corner-deck-bad eco-picture eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
         eco-scan-case eco-scan-sim eco-occ-sdf eco-own-checks signoff
 
 eco-views: $(ECO_FINAL)
@@ -238,6 +238,13 @@ eco-corner-deck-bad:
 	$(ECO_DECK) $(ECO_DECK_CASE)/corner_good.gds --top corner_case --box "0 0 4000 2000" --report $(ECO_DECK_CASE)/good.txt
 	$(PYTHON) scripts/expect_failure.py "CORNER-DECK FAIL 2 markers" -- \
 	  $(ECO_DECK) $(ECO_DECK_CASE)/corner_bad.gds --top corner_case --box "0 0 4000 2000" --report $(ECO_DECK_CASE)/bad.txt
+
+# Picture of the route's windows: held wires grey, touched nets red, the
+# untouched nets that the route stage moved blue, new cells black
+eco-picture: $(ECO_FINAL)
+	$(OPENROAD) -python -exit scripts/eco_shapes.py $(ECO_FINAL) $(ECO_DIR)/route/pass1/nets.txt \
+	  $(ECO_DIR)/route/routed.txt $(ECO_DIR)/route/windows.txt $(ECO_DIR)/window_shapes.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_DIR)/window_shapes.txt $(ECO_DIR)/window.png 2400
 
 # The two DEFs are regenerated from the kit's LEFs.
 eco-compare-case:
