@@ -1,0 +1,6 @@
+# =============================================================================
+# fde_func.sdc : functional mode with the repair trial's uncertainty
+# =============================================================================
+set fde_trial_dir [file dirname [file normalize [info script]]]
+source [file dirname $fde_trial_dir]/fde_func.sdc
+source $fde_trial_dir/fde_margin.sdc
