@@ -72,9 +72,9 @@ Release 1.1 adds the read-only status register ``st_sync`` at address 0x22 (fde
 interface, section 4), which bring-up software reads over the register ring to see the
 sampling phase that the correlator locked and the detect flag. It is an ECO on the
 routed release 1.0 block: 23 cells are placed on sites that filler cells held, and
-the 50 nets that it touched are routed again. 30 untouched nets near them keep the
-wires that the router gave them, where their release wires would have met a new marker
-or a new wire's corner, and every other wire is release 1.0's (run 015). What changes
+the 50 nets that it touched are routed again in a window around them. Three untouched
+nets near them were routed again where a touched net could not keep the corner spacing
+otherwise, and every other wire is release 1.0's (run 016). What changes
 for integration is listed below. Every other section of this datasheet gives release
 1.0's figures, since the generated tables are written from ``build/fde``.
 
@@ -84,20 +84,20 @@ Item                Release 1.1 against release 1.0
 ports               unchanged: the same names, directions, pin shapes, sides and order, and the same
                     outline (the sign-off command's frozen check)
 abstract (LEF)      unchanged: the abstract written from the ECO's final database equals release 1.0's
-                    byte for byte (run 015)
+                    byte for byte (run 016)
 registers           0x22 reads ``st_sync``; in release 1.0 it read zero like any unused address
 port timing         no net of a port is touched. The flow's worst slacks in every mode and corner
-                    equal release 1.0's but capture's hold at SS (+22.7 ps for +22.6). The timing
-                    models are written from the ECO's database and read back against its own
-                    analysis; they were not compared arc by arc with release 1.0's
+                    equal release 1.0's (run 016). The timing models are written from the ECO's
+                    database and read back against its own analysis; they were not compared arc by
+                    arc with release 1.0's
 scan chains         four new scan flops, each in the place of a register of its domain beside it: 16
                     chains of 1,806 to 1,809 flops (0.17 % apart, release 1.0: 1,806 to 1,807),
                     the same scan ports, and the shift simulation passes on the ECO's netlist
 clock trees         the four new flops hang on existing leaves of their domains; core skew 53.6 ps at
                     SS and 52.3 ps at FF, insertion 362.4 to 366.3 ps at SS; adc skew 29.1 and 20.1 ps,
-                    insertion 265.3 to 269.9 ps at SS, as in release 1.0 within 0.1 ps
+                    insertion 265.3 to 269.9 ps at SS, as in release 1.0 within 0.1 ps (run 016)
 power               110.16 mW on the bench's workload at SS (release 1.0: 110.15 mW), and static drop
-                    within its limit on both rails (the sign-off command, run 015)
+                    within its limit on both rails (the sign-off command, run 016)
 =================== =================================================================================
 
 ``make eco-views`` writes release 1.1's views into ``build/eco1/views/``, and

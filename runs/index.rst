@@ -28,6 +28,7 @@ Run Record                       Commit  Stage      WNS (ps) TNS (ns)  Hold     
 013 global route repair          d0bb353 routed     +25.3    0         +1.2     0         0     16,783
 014 release run, clean rebuild   50904d6 routed     +25.3    0         +1.2     0         0     16,783
 015 release 1.1, st_sync ECO     ede9718 routed     +25.3    0         +1.2     0         0     16,783
+016 release 1.1, window route    0ac96c2 routed     +25.3    0         +1.2     0         0     16,783
 === ============================ ======= ========== ======== ========= ======== ========= ===== =========
 
 Each run has a record of its own in this folder, named by its number.

@@ -1273,188 +1273,174 @@ of the whole block, so the nets are routed in a scratch copy of the block cut do
 window around them, and their wires are spliced back. ``flow/eco_route.sh`` runs the
 scripts listed below once for each pass.
 
-====================== ========================================================================
-Script                 Work
-====================== ========================================================================
-``eco_window.py``      touched nets and changed cells; guides of the touched nets from the
-                       incremental global router; the window and its scratch copy
-``eco_route.tcl``      detailed route of the scratch copy in single steps: one incremental
-                       sweep, then up to ``ECO_ROUTE_STEPS`` steps on the tiles with markers
-``eco_splice.py``      the window's wires back into the block; stored access points of the
-                       new cells; filler cells, global connection and the placement check
-``eco_check.py``       the router's checker on the windows of the spliced block
-``compare_routes.py``  nets whose wires differ from the reference, after the last pass
-====================== ========================================================================
+======================== ======================================================================
+Script                   Work
+======================== ======================================================================
+``eco_window.py``        nets of the pass, their guides from the incremental global router, the
+                         window and its scratch copy, and the corner keep-outs
+``eco_route.tcl``        detailed route of the scratch copy in single steps: one incremental
+                         sweep, then up to ``ECO_ROUTE_STEPS`` steps on the tiles with markers
+``eco_splice.py``        the window's wires back into the block; stored access points of the
+                         new cells; filler cells, global connection and the placement check
+``eco_corner_check.py``  corner spacing of every net routed so far against all metal of the
+                         first window, and the router's markers; the nets of the next pass
+``compare_routes.py``    nets whose wires differ from the reference, after the last pass
+======================== ======================================================================
 
-The window is the box of the touched nets' guides and pins with a halo of 3 um
+The window is the box of the nets' guides and pins with a halo of 3 um
 (``ECO_WINDOW_HALO``), on the gcell grid, and it becomes the die of the scratch copy.
-Every untouched net is held. It becomes a special net with its wires as fixed shapes,
-so the router can neither move it nor needs access to its pins. Only the cells with a
-pin on a touched net stay in the scratch copy, since the router computes access for
-every class of like cells that holds one of them. The other cells become blockages:
-their M2 pins and obstructions (scan flops and clock gates) in the whole window, and
-their M1 and V1 shapes within 1 um (``ECO_KEEP_REACH``) of a remaining cell, where
-access vias land. ``ECO_FREE_REACH`` above 0 leaves untouched nets near the touched
-guides free to move instead, which the earlier trials used.
-
+Every other net is held. It becomes a special net with its wires as fixed shapes, so
+the router can neither move it nor needs access to its pins. Only the cells with a pin
+on a routed net stay in the scratch copy, since the router computes access for every
+class of like cells that holds one of them. The other cells become blockages: their M2
+pins and obstructions (scan flops and clock gates) in the whole window, and their M1 and
+V1 shapes within 1 um (``ECO_KEEP_REACH``) of a remaining cell, where access vias land.
 The scratch copy starts with no stored access points, because the router writes the
 points it computes into the masters' stored catalog and crashes there when old and new
 entries meet. The router is stepped by hand, because its own schedule rips up every net
 of a tile in its 17th and 25th iterations.
 
-The router does not see every rule between its wires and the held special wires. Its
-count reaches 0 while its checker, run on the spliced block, still finds corner spacing
-markers on M2 to M4 between a touched net and a held net. A held net that crosses a
-new cell's M2 pins is shorted to it, and only moving that net can clear the short. The
-stage therefore ends after one window pass. The router also keeps no corner-to-corner
-spacing against held wires, which its checker does not report either: in run 015 the
-sign-off deck found one such error on M2 and one on M3 between a touched net and a held
-one (section 13.4). The next stage (``eco_check``) therefore first routes every touched
-net again in the whole block, where its neighbours are ordinary nets
-(``flow/eco_reroute.tcl``): the window's wires are destroyed, the guides and the access
-points that the splice stored are kept, and the router runs in the single steps of the
-routing check's repair without pin access. It then runs the routing check of section
-8.10 on the whole block (``flow/drc_guard.tcl``), whose repair destroys the wires of the
-nets at the real markers, touched and untouched alike, and routes them again in the
-whole block with every net free. The window pass thus gives the new cells their access
-points and the touched nets their first wires and guides. Two stages follow (section 13.4): the restore stage undoes what the repair
-only wrote again, and the settle stage gives the untouched nets that the repair moved
-their release wires back wherever the checker allows it. With ``ECO_REPAIR_PASSES``
-above 0, the router's checker on the window first gives the nets at its markers to that
-many more window passes, whose neighbours within ``ECO_FREE_REACH`` (1 um) are free to
-move. That option is off by default. Every untouched net whose wires changed is counted
-and named by the comparison with release 1.0, which runs among the own checks of
-``make signoff``.
+The technology LEF gives M2 and M3 a corner-to-corner spacing of 20 nm and M4 to M7 one
+of 40 nm, measured in x and in y (``LEF58_CORNERSPACING``), and the deck's M2.S.6 and
+M3.S.6 rules want 20 nm Euclidean, which the LEF's rule covers. The router keeps the
+rule between routed wires and its checker reports it, but neither holds it against the
+fixed shapes of held nets. The corner check (``flow/eco_corners.py``) therefore judges
+each pass: a convex corner of a routed net's metal on M2 to M7 that faces a corner of
+another net's or cell's metal closer than the layer's spacing in x and in y is a hit.
+The metal includes via enclosures and the patches of a wire, which the database's path
+iterator leaves out. On the window route of commit 8a2d129, which had no such check and
+whose sign-off DRC found one M2.S.6 and one M3.S.6 error, the check finds 21 hits on 13
+touched nets (6 on M2, 13 on M3, 2 on M4), both errors among them, and the own deck
+check of section 13.4 finds 17 markers in the window.
 
-A new cell has no stored access pattern, and the routing check's repair (section 8.10)
-routes without pin access, so the router aborted on the new cells while reading the
-guides (``GuideProcessor::coverPins``). The router computes one pattern for each class
-of cells with one master, orientation and track offsets. The splice therefore gives each
-new cell the pattern index and the preferred access points of a placed cell of its class,
-and it fails when a class has no placed cell.
+Each pass after the first routes the nets at the hits again, with every other net held,
+and puts a keep-out at each convex corner of held metal within 0.3 um
+(``ECO_KEEPOUT_RADIUS``) of a hit. A keep-out is a square blockage on the corner's
+diagonal (8 nm on M2 and M3, 24 nm on M4 to M6, 18 nm on M7), so large that the
+router's minimum spacing to it keeps a routed corner out of the rule's square. It also
+bars the adjacent track beside the held line end, so keep-outs cannot stand at every
+held corner. From the second pass on, the held net at a hit is routed as well, since a
+net that meets a held corner again tends to meet another one after each further pass.
+Where the router leaves a marker at a keep-out, the routed net is held there by its pin
+access, and the net that owns the keep-out is routed in the next pass as well. A hit or
+a router marker after ``ECO_CORNER_PASSES`` (6) passes fails the stage. Every untouched
+net that the stage routes is counted and named by the comparison with release 1.0, and
+the settle stage takes the nets of the passes as routed (section 13.4).
 
-The figures below are from run 015 (``make signoff NUM_THREADS=12`` from an empty build
-folder, section 13.6), on the final build of commit ede9718:
+Keep-outs were tried in three ways on release 1.0's database before the stage took its
+form. The figures come from trials at 12 threads beside other work.
+
+========================================== ========================================================
+Keep-outs                                  Result
+========================================== ========================================================
+2 nm, at every held corner on M2 and M3    58,120 keep-outs; the router left 17 markers at pin
+near the touched guides, in the first pass access (spacing and end-of-line keep-out against a
+                                           keep-out); failed
+near the hits and at every held corner in  22,093 keep-outs in pass 2, where the router left 59
+the guides of a later pass's nets          markers; not converged after 6 passes (21 minutes)
+near the hits only; nets at a hit and      one touched net met a new held corner after each pass;
+owners of keep-outs at markers routed      one hit left after 4 passes
+as above, and from the second pass on the  the stage of this section
+held net at a hit routed too
+========================================== ========================================================
+
+The figures below are from run 016 (``make signoff NUM_THREADS=12`` from an empty build
+folder at commit 692140d):
 
 ========================= ==================================================================
-Step                      Run 015
+Step                      Run 016
 ========================= ==================================================================
-window                    190 x 55 gcells, 50 touched nets, 14,218 untouched nets held as
-                          235,498 special shapes, 741,990 instances without a routed pin
-                          left out
-pin access, route         3 s and 32 s, 0 router violations; window and route 81 s
-splice                    50 touched nets spliced, no untouched net moved
-stage ``eco_route``       1.8 minutes
-whole-block route of the  1,858 s: one sweep of the die (10.5 minutes, 60 router
-touched nets              violations), then one step on the tiles with markers, 0 left
-check                     98 s: 422 markers, all at the checker's tile edges, so no repair
-stage ``eco_check``       32.8 minutes, about 20 GB
+pass 1                    window of 190 x 55 gcells, 50 touched nets, 14,218 untouched nets
+                          held as 235,498 special shapes; pin access 5 s, route 38 s, 0
+                          router violations; 21 corner hits on 13 nets
+pass 2                    13 nets, 546 keep-outs; 2 hits, 1 router marker at a keep-out
+pass 3                    6 nets, 631 keep-outs; 2 hits
+pass 4                    4 nets, 679 keep-outs; no hit and no marker
+result                    3 untouched nets moved, 53 nets re-routed as the frozen check
+                          counts them
+stage ``eco_route``       10.3 minutes, of which each pass's corner check about 40 s
 ========================= ==================================================================
 
-Four ways of routing the ECO were tried. The figures of the first three come from
-builds of the same patch, the first and the third on another machine of this kind
-beside other builds, whose logs went with that machine (run 015, section 8).
+A new cell has no stored access pattern, and the router aborted on the new cells while
+reading the guides (``GuideProcessor::coverPins``) when it routed without pin access. The
+router computes one pattern for each class of cells with one master, orientation and
+track offsets. The splice therefore gives each new cell the pattern index and the
+preferred access points of a placed cell of its class, and it fails when a class has no
+placed cell.
 
-========================== ============================================ =======================
-Attempt                    Result                                       Untouched nets moved
-========================== ============================================ =======================
-window passes, neighbours  4 passes, 38.1 minutes, 7.7 GB; 7 corner     30
-held                       spacing markers on M2 to M4 left; failed
-one window pass, then the  route and check 17.9 minutes in run 015;     48 after the repair,
-check's repair on the      sign-off DRC failed: an M2 and an M3 corner  18 after settling
-whole block                spacing error between touched and held nets
-window passes, neighbours  3 passes, route and check 29 minutes; check  73
-within 1 um free           clean without repair
-one window pass, the       the stage of this section: route and check   79 after the route,
-touched nets routed again  34.6 minutes in run 015                      30 after settling
-in the whole block
-========================== ============================================ =======================
+Run 015's record lists four earlier ways of routing the ECO. The last of them routed
+the touched nets again in the whole block after one window pass (31 minutes, a sweep of
+the die), which moved 79 untouched nets, of which the settle stage gave 49 back.
 
-In the first attempt, each pass met the same limit of the router against the nets that
-it held, so the markers shrank (21, 10, 8, 7) but did not clear. The second met the
-router's checker, but not the sign-off deck, which found two corner-to-corner spacing
-errors (M2.S.6 and M3.S.6, 20 nm) between a touched net and an untouched net that had
-not moved; the router's checker reports neither. The third moved far more untouched
-nets. The fourth routes every touched net among ordinary neighbours, as the release
-route did, and costs a sweep of the whole die.
+13.4 Check, restore and settle
+------------------------------
 
-13.4 Restore and settle
------------------------
+The check stage runs the router's checker (``flow/eco_check.py``) on the union of the
+route's windows with every shape within 2 um of them, and it routes nothing: a marker
+away from the checker's tile edges (section 8.10) fails it. The checker sees the
+corner spacing between ordinary nets, so it also judges the corner check's work once
+the held nets are ordinary again. Since the sign-off DRC judges a sample of the die's
+10 um windows, ``make eco-corner-deck`` runs the deck's two corner rules
+(``scripts/corner_deck.py``, the M2.S.6 and M3.S.6 lines of the kit's deck) on the
+ECO's GDS over the whole union of the windows.
 
-The whole-block router loads every net and writes every net back. A net that it did not
-route again keeps its shapes, but the router drops the taper flag of the via segments
-of every net with a non-default rule (the clock nets), so the database holds those wires
-changed, and the sign-off command's frozen check counted 2,923 re-routed nets on such a
-database. The restore stage (``flow/eco_restore.py``) gives each net whose shapes equal
-those before the check stage its wire from before, flags and all. The database does not return the taper flags among a wire's opcodes, so every
-net with a non-default rule is compared by its shapes and written again, whatever its
-opcodes; on commit 7960a15 the stage compared opcodes first, and 100 clock nets kept
-wires without their taper flags. In run 015 it took 0.2 minutes: 3,005 nets (3,002
-with a non-default rule) took their wires from before, and 124 kept the new ones.
+The restore and settle stages serve a check that changes wires, as the routing check of
+section 8.10 does with its repair. The restore stage (``flow/eco_restore.py``) gives
+each net whose wire the check stage changed, but whose shapes it left as they were, its
+wire from before the check. The settle stage (``flow/eco_settle.sh``) gives every
+untouched net whose wires differ from release 1.0, other than the nets that the route
+stage routed, its release wires back, runs the router's checker on the whole block, and
+gives the nets at each marker that the repaired block does not have their repaired
+wires again, until a check finds no new marker; its corner rule is that of section
+13.3. Both compare the whole wire encoding, patches and taper flags included. Run 015
+compared only the first ``count()`` entries of each encoding (the number of points
+less two), which left the moved patch of ``u_ring.frame_addr[6]_reg_D`` unseen, and
+that net was the 81st that the frozen check counted there. With the check stage
+routing nothing, both stages leave the block as it is, and the settle stage ends after
+reading its inputs when no other net differs.
 
-The router routes the touched nets, but it also rips up and routes their neighbours,
-so untouched nets leave their release wires where nothing forced them to. The settle
-stage (``flow/eco_settle.sh`` and ``flow/eco_settle.py``) gives every untouched net
-whose wires differ from release 1.0 its release wires back, runs the router's checker on
-the whole block, and gives the nets at each marker that the repaired block does not have
-their repaired wires again, until a check finds no new marker. The checker reads the
-block once a session, so each round is a session of its own, and round 0 checks the
-repaired block for the baseline. Since the checker misses corner-to-corner spacing, a
-restored net with a corner on M1 to M3 within 20 nm in x and in y of a corner of a
-changed wire (a touched net's, or a net's that holds its repaired wire) takes its
-repaired wire before each check; the kit's deck has that rule at 20 nm (Euclidean) on
-M1 to M3 and none on the straight layers above.
-
-A first version used the tile-edge rule of section 8.10 in place of the baseline. It
-ended with no marker away from the tile edges, but five new shorts on M3 and M4 lay on
-the checker's tile lines, between restored nets, which sign-off would have found. The
-baseline rule counts every marker that the repaired block lacks. With the corner rule at
-30 nm on every layer, 33 untouched nets stayed moved, three more than the goal allows.
-
-In run 015 the settle stage took 7.8 minutes. Of the 79 untouched nets whose wires
-differed from release 1.0, the corner rule kept 14 on their repaired wires in the first
-round; the check found 20 new markers and 13 more nets took their repaired wires; in the
-second round the corner rule kept 2 and the check's one new marker 1; the third found
-none. 49 nets hold their release wires and 30 stay moved: 20 nets of the register ring
-node, 4 of the correlator and detector, three clock nets and three repair buffer nets.
+In run 016 the check stage took 1.6 minutes (54 markers, all at the tile edges), the
+restore stage 0.4 and the settle stage 0.3, and neither changed a net. ``make
+eco-corner-deck`` found no marker over the window (0.000 39.900) (108.300 71.250).
+``make eco-compare-bad``, ``eco-corners-bad`` and ``eco-corner-deck-bad`` hold the
+comparison, the corner check and the deck check to toy blocks that each must reject.
 
 13.5 Timing, final database and GDS
 -----------------------------------
 
 The timing stage (section 8.11) times every mode at SS, TT and FF on a fresh extraction
-of the settled block. In run 015 every mode met its margins, so the input was kept:
+of the settled block. In run 016 every mode met its margins, so the input was kept:
 
 ======= ======== ======== ======== ======= ======= =======
 Mode    Setup SS Setup TT Setup FF Hold SS Hold TT Hold FF
 ======= ======== ======== ======== ======= ======= =======
 shift   +377.3   +498.7   +558.2   +25.5   +11.5   +1.2
-capture +25.3    +265.7   +389.7   +22.7   +11.5   +1.2
+capture +25.3    +265.7   +389.7   +22.6   +11.5   +1.2
 func    +25.3    +265.7   +389.7   +25.5   +11.5   +1.2
 ======= ======== ======== ======== ======= ======= =======
 
 The figures are worst slacks in ps, and every total negative slack is 0; they equal
-release 1.0's in every mode and corner but capture's hold at SS (+22.6 ps in release
-1.0). No net lacked an extraction, and there were no slew or capacitance violations. The
-stage took 3.3 minutes. The final stage (``flow/final.tcl``) and the GDS stage are those of release 1.0.
+release 1.0's in every mode and corner. No net lacked an extraction, and there were no
+slew or capacitance violations. The stage took 3.3 minutes. The repair branch has not
+changed a block: in a trial with extra uncertainty it repaired two modes, but its
+route did not converge (run 016's record, section 6). The final stage (``flow/final.tcl``) and the GDS stage are those of release 1.0.
 
 13.6 ``make signoff`` minutes
 -----------------------------
 
-Run 015 ran ``make signoff NUM_THREADS=12`` from an empty build folder and built on the
-same folder at later commits (its record, section 3). Its stage minutes, from the
-commits at which each stage last ran:
+Run 016 ran ``make signoff NUM_THREADS=12`` on a fresh clone of commit 0ac96c2 in an
+empty build folder. Two trials ran at 4 threads beside release 1.0's stages, and
+nothing beside the ECO's. Its minutes:
 
 ================================== ========= ===================================================
 Part                               Minutes   Note
 ================================== ========= ===================================================
-release 1.0, synthesis to final    114.1     detailed route 41.3, global route repair 16.5,
-                                             setup repair 14.6, mode repair 13.3
-ECO, apply to GDS                  49.7      section 13.3 to 13.5; the check stage 32.8
-patched copy and its synthesis     2.5       ``eco_source`` 0.2, ``eco_synth`` 2.3
-views                              10.7      beside the sign-off run, three at a time
-sign-off run                       41        ``-j 9``, beside the views and the own checks;
-                                             routing was its longest check (40 minutes)
+release 1.0, synthesis to final    123.1     detailed route 45.2, global route repair 18.5,
+                                             mode repair 14.9, setup repair 14.4
+ECO, apply to GDS                  19.5      sections 13.3 to 13.5; the route stage 10.3
+patched copy and its synthesis     2.5       ``eco_source`` 0.3, ``eco_synth`` 2.2
+sign-off run                       33        ``-j 9``, beside the views and the own checks;
+                                             routing was its longest check
 ================================== ========= ===================================================
 
-The build to the ECO's GDS thus takes about 166 minutes at 12 threads on an idle machine
-of 15 cores, and ``make signoff`` about 3.5 hours with its sign-off run.
+``make signoff`` thus took 179 minutes, and the build to the ECO's GDS about 143.

@@ -52,36 +52,36 @@ integration datasheet (`doc/integration.rst`).
 Release 1.1 adds the read-only status register `st_sync` at address 0x22 (the
 sampling phase that the last detection locked, and the detect flag) to the routed
 release 1.0 block as an ECO: 23 new cells on sites that filler cells held, no start
-cell moved or removed, and only the nets that the ECO touched routed again
-(Implementation flow, section 13). Release 1.1 is not signed off. Its release run of
-the sign-off command (`make signoff`, which runs `signoff run signoff/fde_eco1.toml
---release`) on the build of commit ede9718 passed 29 checks, the record of its figures
-among them, and failed only the project's own goal on re-routed nets: 81 for at most
-80 (`runs/015_eco.rst`, section 6). The goal stands in `signoff/pending`.
+cell moved or removed, and only the nets that the ECO touched routed again, in a window
+around them with every other net held (Implementation flow, section 13). Release 1.1
+is signed off. Its release run of the sign-off command (`make signoff`, which runs
+`signoff run signoff/fde_eco1.toml --release`) on run 016's clean build of commit
+0ac96c2 gave SIGNOFF PASS: 30 checks passed and none failed, and antenna, rebuilt,
+levels and faults had nothing to judge (`runs/016_eco.rst`, section 4).
 
-Run 015 ran `make signoff NUM_THREADS=12` from an empty build folder: release 1.0's
-stages rebuilt its final database and netlists with the same SHA-256 sums
-(`make release-1.0-check`), and the ECO's stages took 49.7 minutes from release 1.0's
-final database to the ECO's GDS, over the target of 45 (`runs/015_eco.rst`). The
-figures of the release 1.1 table below come from run 015 on the builds of commits
-8d3ac99 and ede9718, which differ only in the taper flags of clock nets.
+Run 016 ran `make signoff NUM_THREADS=12` on a fresh clone of commit 0ac96c2 in an
+empty build folder: release 1.0's stages rebuilt its final database and netlists with
+the same SHA-256 sums (`make release-1.0-check`), and the ECO's stages took 19.5
+minutes from release 1.0's final database to the ECO's GDS, against the target of 45.
+The later commits add the trial of the timing repair branch (section 6 of the run's
+record) and change documents, none of which a stage of `make signoff` reads. The figures of the table below come from run 016.
 
-| Target | Limit | Release 1.1 (run 015) | Source |
+| Target | Limit | Release 1.1 (run 016) | Source |
 |---|---|---|---|
 | Release 1.0 rebuilt | byte for byte | final database and both netlists equal (SHA-256) | `make release-1.0-check` |
-| ECO stages, release 1.0 database to GDS | 45 minutes | 49.7 minutes at 12 threads: missed | run 015 |
+| ECO stages, release 1.0 database to GDS | 45 minutes | 19.5 minutes at 12 threads on an idle machine | run 016 |
 | Cells added | at most 40 | 23, no start cell moved, resized or removed; 121 filler cells under them taken out | sign-off frozen |
-| Nets re-routed | at most 80 | 81: missed (the comparison counts 50 touched and 30 untouched nets) | sign-off frozen, `make eco-compare` |
+| Nets re-routed | at most 80 | 53: the 50 touched nets and 3 untouched nets, each moved at a corner that the router could not clear otherwise | sign-off frozen, `make eco-compare` |
+| Corner spacing of the routed nets | none closer than the rule | no hit after 4 route passes; the deck's M2.S.6 and M3.S.6 find no marker over the whole window | `flow/eco_corner_check.py`, `make eco-corner-deck` |
 | Ports, pins, pin order, outline, clock trees | unchanged | pass; the four new flops are the only new sinks | sign-off frozen |
-| Abstract (LEF) | unchanged | equal to release 1.0's byte for byte | `make eco-views` |
+| Abstract (LEF) | unchanged | equal byte for byte to the LEF written from release 1.0's final database | `make eco-views` |
 | Bench of the patched copy | all pass | 18 of 18, and 24 of 24 on the netlists | sign-off bench, gatesim |
 | Equivalence with the patched RTL | pass | 6 of 6 | sign-off equiv |
-| Mutants and coverage, patched RTL | as release 1.0 | pass | sign-off mutants, coverage |
-| Setup and hold, every mode at SS, TT and FF | 0 ps | every item passes; flow setup +25.3 ps (SS), hold +1.2 ps (FF) | sign-off slack, flow |
+| Setup and hold, every mode at SS, TT and FF | 0 ps | 63 of 63 items pass; flow setup +25.3 ps (SS), hold +1.2 ps (FF), equal to release 1.0's in every mode and corner | sign-off slack, flow |
 | Scan chains | 16, within 5 % | 1,806 to 1,809 flops (0.17 %); shift simulation passes | `make eco-scan-sim` |
 | Skew and insertion | 80 ps, 420 ps | core 53.6 ps, 362.4 to 366.3 ps; adc 29.1 ps, 265.3 to 269.9 ps (SS) | `make eco-clock-figures` |
-| Utilization, SLVT share | 54 %, 32 % | 53.85 % start, 57.84 % placed; 3.4 % SLVT | `make eco-fpcheck`, `make eco-figures` |
-| DRC, LVS, routing | pass | pass | sign-off |
+| Utilization, SLVT share | 54 %, 32 % | 53.85 % start, 57.84 % placed; 3.43 % SLVT | `make eco-fpcheck`, `make eco-figures` |
+| DRC, LVS, routing | pass | pass (DRC on 96 of the die's 480 windows, 0 markers beyond stock rules) | sign-off |
 | Power on the workload | judged | 110.16 mW at SS | sign-off power |
 | Views read back | within 1 ps | every view passes | `make eco-views-check` |
 | Controller pulses, reset simulation | pass | pass | `make eco-occ-sdf`, `make eco-reset-sim` |
@@ -225,36 +225,31 @@ pytest where they are missing.
 | `make signoff` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
 | `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
 | `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
-| `make eco` | the ECO's stages on release 1.0's final database: patch, window route, routing check, restore, settle, timing, final database (`build/eco1/`) |
+| `make eco` | the ECO's stages on release 1.0's final database: patch, window route with its corner check, the router's check of the window, restore, settle, timing, final database (`build/eco1/`) |
 | `make eco-views`, `make eco-views-check` | the ECO's hand-off views and their read-back |
+| `make eco-compare`, `make eco-corner-deck`, `make eco-picture` | the ECO's nets against release 1.0 as the frozen check counts them (at most 80), the deck's corner rules over the route's window, and a picture of the window; `eco-compare-bad`, `eco-corners-bad` and `eco-corner-deck-bad` are their bad cases |
+| `make -f Makefile -f eco/repair_trial.mk eco-repair-trial` | trial of the timing stage's repair branch with extra uncertainty (`constraints/trial`), in its own folder; not part of the release |
 | `make eco-timing-check` | each timing ECO repair session's figures against a fresh extraction (`eco-timing-check-bad`: the frozen sessions, which must fail) |
 
 ## Open items
 
-The pending list of the sign-off command holds one row, the goal on re-routed nets of
-release 1.1 (`fde_eco1:goals:nets_rerouted`), and one row of the project's own
-(`flow:eco1_minutes`). The open items are:
+The pending list of the sign-off command holds no row: release 1.1's goal on re-routed
+nets is met (53 of at most 80), and its ECO stages meet the 45-minute target (19.5
+minutes, run 016). The open items are:
 
-- Release 1.1 is not signed off: its release run (run 015, commit ede9718) failed only
-  the goal on re-routed nets, 81 for at most 80. The comparison with release 1.0 finds
-  80 changed nets (50 touched, 30 untouched); the check does not name its 81st.
-
-- Release 1.1's ECO stages take 49.7 minutes from release 1.0's final database to the
-  GDS at 12 threads (run 015), against a target of 45. The window route of the touched
-  nets takes 1.8 minutes, but the window's router keeps no corner-to-corner spacing
-  against held wires, so the touched nets are routed again in the whole block (31
-  minutes, one sweep of the die). Three other ways missed as well (Implementation flow,
-  section 13.3).
-- 30 untouched nets keep wires that the ECO's router gave them, of 80 that the goal on
-  re-routed nets allows with the 50 touched ones; the settle stage's corner rule keeps
-  some of them moved where the deck might allow their release wires.
-- The timing ECO's repair branch (swaps, sizing, buffers, its re-route and settle) has
-  not changed a block: release 1.1 met every margin, and run 014's trial ran the frozen
-  branch. The parasitics fault that run 014 found is fixed in `flow/eco_timing.tcl`,
-  and `make eco-timing-check` shows each repair session timing on the extraction
-  (run 015).
-- The sign-off DRC judges 96 of the die's 480 windows. A build of the ECO on another
-  machine passed it with two corner spacing errors that run 015's build showed.
+- The timing ECO's repair branch (swaps, sizing, buffers, its route and settle) has
+  not changed a block. Its trial in run 016, with extra uncertainty in a trial copy of
+  the constraints, repaired capture and func (451 swaps, 115 hold buffers), but its
+  route of 280 nets over the whole die did not converge in 6 passes, and the trial
+  needed two fixes of the flow (cells swapped in place keep their wires, supply nets
+  are never routed again). The fixes stand in `eco/repair_trial.patch`, not in release
+  1.1's flow, whose stage files stay as they were built.
+- The route stage's keep-outs bar the track beside a held line end, and a keep-out of
+  a cell's metal cannot move. In the trial one net met such a keep-out in every pass,
+  and two others met a new held corner after each pass.
+- The corner check leaves M1 out, and the own deck check runs only M2.S.6 and M3.S.6
+  over the ECO's window. Every other rule rests on sign-off's DRC, which judges a
+  sample of the die's windows.
 - The global route repair's functional setup repair took hold at FF from 12.0 to
   5.6 ps, under the stage's 12 ps margin; the routed block still met hold
   (+1.2 ps at FF in OpenROAD), and sign-off passed it.
@@ -266,5 +261,6 @@ release 1.1 (`fde_eco1:goals:nets_rerouted`), and one row of the project's own
   power is left out, and every figure that rests on the SRAMs' typical-only timing
   and power views is an estimate.
 - `flow/eco.tcl` and `flow/view_sdc.tcl` share six lines that read the Liberty files,
-  and `flow/eco_reroute.tcl` repeats the router steps of `flow/drc_guard.tcl`, which
-  release 1.0's stages read and which therefore stays as it is.
+  and `flow/eco_corners.py` repeats a box placement of `flow/eco_window.py`; several
+  ECO scripts walk a wire's paths alike. The files stay as the releases' stages read
+  them.
