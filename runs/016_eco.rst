@@ -287,7 +287,12 @@ they were built. The branch is therefore still not fit to change a block.
 7. CI
 =====
 
-CI_RUN
+``.ci/run`` ran on a clean clone of commit e2a311e with an empty HOME and 4 threads,
+on an otherwise idle machine, from 08:41:45 to 08:56:56: exit 0 in 15.2 minutes,
+against the aim of 20 and run 015's 23 minutes beside a build. It ran the three new
+bad cases (comparison, corner check, deck check), each rejected as required. The
+commits after e2a311e change documents and empty the pending list; the sign-off
+command's lock check passes with the empty list.
 
 8. Trial release run
 ====================

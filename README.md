@@ -70,6 +70,7 @@ record) and change documents, none of which a stage of `make signoff` reads. The
 |---|---|---|---|
 | Release 1.0 rebuilt | byte for byte | final database and both netlists equal (SHA-256) | `make release-1.0-check` |
 | ECO stages, release 1.0 database to GDS | 45 minutes | 19.5 minutes at 12 threads on an idle machine | run 016 |
+| CI (`.ci/run`, clean clone, empty HOME) | 20 minutes aimed | 15.2 minutes at 4 threads on an idle machine, exit 0 | run 016 |
 | Cells added | at most 40 | 23, no start cell moved, resized or removed; 121 filler cells under them taken out | sign-off frozen |
 | Nets re-routed | at most 80 | 53: the 50 touched nets and 3 untouched nets, each moved at a corner that the router could not clear otherwise | sign-off frozen, `make eco-compare` |
 | Corner spacing of the routed nets | none closer than the rule | no hit after 4 route passes; the deck's M2.S.6 and M3.S.6 find no marker over the whole window | `flow/eco_corner_check.py`, `make eco-corner-deck` |
@@ -205,7 +206,7 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
