@@ -23,6 +23,17 @@ KIT_LEF      := $(PLATFORM_DIR)/lef
 
 export TOP NUM_THREADS PLATFORM_DIR
 
+# Release 1.2 places and routes release 1.1's function anew, with spare
+# cells, in a build folder of its own. Its settings hold only where RELEASE is
+# 1.2, so that releases 1.0 and 1.1 rebuild as they were.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.2)
+BUILD   := build/r12
+ECO_DIR := $(BUILD)
+include eco/source.mk
+RTL_FILES := $(ECO_RTL_FILES)
+endif
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 export RTL_FILES
 
@@ -99,6 +110,23 @@ export SCAN_BAND       := 4
 export SCAN_EN_BUFFER  := BUFx4_ASAP7_75t_R
 export SCAN_EN_FANOUT  := 24
 
+# ---- spares (release 1.2) ----------------------------------------------------
+# Groups on a diamond grid SPARE_PITCH um apart, closed until every place on
+# the rows lies within SPARE_REACH um, less SPARE_MARGIN_NM, of each type.
+ifeq ($(RELEASE),1.2)
+export SPARE_REACH     := 20
+export SPARE_PITCH     := 14
+export SPARE_MARGIN_NM := 1000
+export SPARE_TIE       := TIELOx1_ASAP7_75t_R L
+export SPARE_FLOP      := SDFHx1_ASAP7_75t_R
+export SPARE_CELLS     := inv_a:INVx2_ASAP7_75t_L inv_b:INVx2_ASAP7_75t_L buf:BUFx4_ASAP7_75t_L \
+                          nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L aoi21:AOI21x1_ASAP7_75t_L \
+                          oai21:OAI21x1_ASAP7_75t_L xor2:XOR2x2_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L
+CHAINS_IN := $(BUILD)/3_2_spares.odb
+else
+CHAINS_IN := $(BUILD)/3_2_global.odb
+endif
+
 # ---- placement and repair ---------------------------------------------------
 export FLOW_SDC        := constraints/fde_flow.sdc
 export DONT_USE        := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*
@@ -161,7 +189,11 @@ $(BUILD)/3_2_global.odb: $(BUILD)/3_1_scan.odb flow/place.tcl flow/load.tcl $(FL
 	@$(STAGE) 3_2_global $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env PLACE_DENSITY PLACE_PAD DONT_USE \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/place.tcl
 
-$(BUILD)/3_3_chains.odb: $(BUILD)/3_2_global.odb flow/scan.py FORCE
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_global.odb flow/spares.py FORCE
+	@$(STAGE) 3_2_spares $@ --in $(STAGE_INPUTS) --env SPARE_REACH SPARE_PITCH SPARE_MARGIN_NM SPARE_TIE SPARE_FLOP SPARE_CELLS \
+	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -python -exit flow/spares.py
+
+$(BUILD)/3_3_chains.odb: $(CHAINS_IN) flow/scan.py FORCE
 	@$(STAGE) 3_3_chains $@ --in $(STAGE_INPUTS) --env SCAN_CHAINS SCAN_DOMAINS SCAN_LOCKUP SCAN_OUT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
 	  -- env IN_DB=$< OUT_DB=$@ SCAN_STEP=stitch $(OPENROAD) -python -exit flow/scan.py
 
@@ -193,8 +225,11 @@ $(BUILD)/checks/%.ok: $(CHECKED) flow/check.tcl $(SDC_FILES)
 	@$(STAGE) check_$* $@ --in $(STAGE_INPUTS) \
 	  -- env IN_DB=$(CHECKED) CHECK_SDC=constraints/fde_$*.sdc CHECK_OK=$@ $(OPENROAD) -exit flow/check.tcl
 
+# Release 1.2's starting utilization counts its spares.
+FPCHECK_START := $(if $(filter 1.2,$(RELEASE)),$(BUILD)/3_2_spares.odb,$(BUILD)/3_1_scan.odb)
+
 fpcheck: $(CHECKED)
-	$(OPENROAD) -python -exit scripts/check_floorplan.py --placed $(CHECKED) --start $(BUILD)/3_1_scan.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --placed $(CHECKED) --start $(FPCHECK_START)
 
 # The bad case must be rejected, and for the reasons that it was built with.
 BAD_CASE := tests/cases/fpcheck/bad.def
@@ -230,8 +265,10 @@ scan-case-bad: $(CHECKED) $(LIBS_SS)
 
 ci-flow: check-flow fpcheck fpcheck-bad figures scan-case scan-case-bad
 
+EARLY_CONFIG := $(if $(filter 1.2,$(RELEASE)),signoff/fde_r12.toml,signoff/fde.toml)
+
 early: $(CHECKED)
-	signoff run signoff/fde.toml --early $(CHECKED)
+	signoff run $(EARLY_CONFIG) --early $(CHECKED)
 
 # =============================================================================
 # Verification
@@ -330,4 +367,13 @@ clean-flow:
 
 include flow/backend.mk
 include flow/views.mk
+ifeq ($(RELEASE),1.2)
+include flow/release12.mk
+else
 include eco/eco.mk
+
+# The current release
+.PHONY: signoff
+signoff:
+	$(MAKE) RELEASE=1.2 signoff
+endif

@@ -165,7 +165,7 @@ ECO_VIEWS := FINAL=$(ECO_FINAL) FINAL_GDS=$(ECO_DIR)/6_final.gds FINAL_NET=$(ECO
              VIEWS=$(ECO_DIR)/views VIEW_REPORTS=$(ECO_DIR)/views_report READBACK=$(ECO_DIR)/views_check
 
 .PHONY: eco-compare eco-compare-bad eco-compare-case eco-corners-bad eco-corner-deck eco-corner-deck-bad eco-picture eco-views eco-views-check eco-clock-figures eco-fpcheck eco-figures \
-        eco-scan-case eco-scan-sim eco-occ-sdf eco-own-checks signoff
+        eco-scan-case eco-scan-sim eco-occ-sdf eco-own-checks signoff-1.1
 
 eco-views: $(ECO_FINAL)
 	$(MAKE) $(ECO_KEEP) -k -j3 views $(ECO_VIEWS) NUM_THREADS=1
@@ -269,7 +269,7 @@ ECO_SIGNOFF_LOG  := $(ECO_DIR)/signoff_run.log
 ECO_SIGNOFF_MODE ?= --release
 
 ifeq ($(BUILD),build/fde)
-signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v eco-src
+signoff-1.1: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v eco-src
 	@status=0; \
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_MODE) -j $(SIGNOFF_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & pid=$$!; \
 	$(MAKE) eco-views-check || status=1; \
@@ -278,6 +278,6 @@ signoff: $(ECO_DIR)/6_final.gds $(ECO_DIR)/1_synth.v eco-src
 	cat $(ECO_SIGNOFF_LOG); \
 	exit $$status
 else
-signoff:
-	@echo "signoff: $(ECO_CONFIG) reads build/fde and $(ECO_DIR), so BUILD must stay build/fde (not $(BUILD))"; exit 1
+signoff-1.1:
+	@echo "signoff-1.1: $(ECO_CONFIG) reads build/fde and $(ECO_DIR), so BUILD must stay build/fde (not $(BUILD))"; exit 1
 endif

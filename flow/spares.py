@@ -1,0 +1,386 @@
+# =============================================================================
+# spares.py : spare cell groups on a grid over the core
+# =============================================================================
+import math
+import os
+import sys
+
+import odb
+import openroad
+
+REACH  = float(os.environ["SPARE_REACH"])
+PITCH  = float(os.environ["SPARE_PITCH"])
+TIE    = os.environ["SPARE_TIE"].split()
+FLOP   = os.environ["SPARE_FLOP"]
+KINDS  = [item.split(":") for item in os.environ["SPARE_CELLS"].split()]
+DOMAIN_NETS = {"core": "clk_core", "adc": "clk_adc", "ring": "clk_ring"}
+
+openroad.set_thread_count(int(os.environ["NUM_THREADS"]))
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(os.environ["IN_DB"])
+block = design.getBlock()
+db = block.getDataBase()
+dbu = block.getDbUnitsPerMicron()
+
+
+def fail(message):
+    print(f"SPARES ERROR {message}")
+    sys.exit(1)
+
+
+def master(name):
+    found = db.findMaster(name)
+    if found is None:
+        fail(f"no master {name}")
+    return found
+
+
+# -----------------------------------------------------------------------------
+# Group template
+# -----------------------------------------------------------------------------
+# Rows of the group, bottom up. Each cell is followed by one tie cell per data
+# input, as the tie repair leaves a constant's loads. The last row holds the
+# flops of the domains other than core, where their registers lie near.
+tie_master = master(TIE[0])
+tie_pin = TIE[1]
+kind_master = {kind: master(name) for kind, name in KINDS}
+kind_master.update({f"ff_{domain}": master(FLOP) for domain in DOMAIN_NETS})
+TEMPLATE = [
+    ["inv_a", "inv_b", "buf", "nand2"],
+    ["nor2", "aoi21"],
+    ["oai21", "xor2"],
+    ["ao22", "ff_core"],
+    ["ff_adc", "ff_ring"],
+]
+FLOP_DATA = ["D"]
+
+
+def data_inputs(kind):
+    if kind.startswith("ff_"):
+        return FLOP_DATA
+    return [m.getName() for m in kind_master[kind].getMTerms()
+            if m.getSigType() == "SIGNAL" and m.getIoType() == "INPUT"]
+
+
+row_list = sorted(block.getRows(), key=lambda r: (r.getOrigin()[1], r.getOrigin()[0]))
+site_width = row_list[0].getSite().getWidth()
+row_height = row_list[0].getSite().getHeight()
+
+layout = []
+for index, kinds in enumerate(TEMPLATE):
+    x = 0
+    cells = []
+    for kind in kinds:
+        cells.append((kind, None, x))
+        x += kind_master[kind].getWidth()
+        for pin in data_inputs(kind):
+            cells.append((kind, pin, x))
+            x += tie_master.getWidth()
+    layout.append(cells)
+group_width = max(max(x + (kind_master[k].getWidth() if p is None else tie_master.getWidth())
+                      for k, p, x in cells) for cells in layout)
+group_rows = len(TEMPLATE)
+
+# Offset of each kind's output from the group's corner
+kind_offset = {}
+for index, cells in enumerate(layout):
+    for kind, pin, x in cells:
+        if pin is None:
+            kind_offset[kind] = (x + kind_master[kind].getWidth() // 2, index * row_height + row_height // 2)
+REACH_TYPES = {"inv": ["inv_a", "inv_b"]}
+for kind, _ in KINDS:
+    if kind not in ("inv_a", "inv_b"):
+        REACH_TYPES[kind] = [kind]
+
+# -----------------------------------------------------------------------------
+# Free space
+# -----------------------------------------------------------------------------
+# Rows by height, each a list of segments. Taps, SRAMs, the pin channels'
+# blockages and the M5 straps (over the rails' via stacks) are kept clear.
+rows_at = {}
+for row in row_list:
+    x0, y0 = row.getOrigin()
+    rows_at.setdefault(y0, []).append((x0, x0 + row.getSiteCount() * site_width, row.getOrient()))
+row_ys = sorted(rows_at)
+
+obstacles = {}
+
+
+def add_obstacle(x0, y0, x1, y1):
+    for y in row_ys:
+        if y < y1 and y + row_height > y0:
+            obstacles.setdefault(y, []).append((x0, x1))
+
+
+for inst in block.getInsts():
+    if inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
+        box = inst.getBBox()
+        add_obstacle(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+for blockage in block.getBlockages():
+    box = blockage.getBBox()
+    add_obstacle(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+strap_clearance = site_width
+for net_name in ("VDD", "VSS"):
+    net = block.findNet(net_name)
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != "M5":
+                continue
+            add_obstacle(box.xMin() - strap_clearance, box.yMin(), box.xMax() + strap_clearance, box.yMax())
+
+
+def row_free(y, x0, x1):
+    if y not in rows_at:
+        return False
+    if not any(a <= x0 and x1 <= b for a, b, _ in rows_at[y]):
+        return False
+    return not any(a < x1 and x0 < b for a, b in obstacles.get(y, ()))
+
+
+def group_fits(x, row_index, rows_needed):
+    if row_index < 0 or row_index + rows_needed > len(row_ys):
+        return False
+    for level in range(rows_needed):
+        y = row_ys[row_index + level]
+        if y != row_ys[row_index] + level * row_height:
+            return False
+        if not row_free(y, x, x + group_width):
+            return False
+    return True
+
+
+core = block.getCoreArea()
+
+
+SEARCH = sorted(((d_col, d_row) for d_row in range(-24, 25) for d_col in range(-180, 181)),
+                key=lambda d: abs(d[0]) * site_width + abs(d[1]) * row_height)
+
+
+def snap(x, y):
+    """Nearest legal corner to (x, y), searched outwards in Manhattan order."""
+    column = round((x - core.xMin()) / site_width)
+    base_row = min(range(len(row_ys)), key=lambda i: abs(row_ys[i] - y))
+    for d_col, d_row in SEARCH:
+        cx = core.xMin() + (column + d_col) * site_width
+        if group_fits(cx, base_row + d_row, group_rows):
+            return (cx, base_row + d_row)
+    return None
+
+
+# -----------------------------------------------------------------------------
+# Grid
+# -----------------------------------------------------------------------------
+# A diamond lattice: rows PITCH apart, points 2 PITCH apart in a row, every
+# other row shifted by PITCH. Each point lies within PITCH, in x plus y, of
+# every place between it and its neighbours.
+pitch = int(PITCH * dbu)
+corners = []
+taken = set()
+
+
+def place_group(x, y):
+    spot = snap(x, y)
+    if spot is None or spot in taken:
+        return False
+    taken.add(spot)
+    corners.append(spot)
+    return True
+
+
+k = 0
+y = core.yMin()
+while y <= core.yMax() + pitch // 2:
+    x = core.xMin() + (k % 2) * pitch
+    while x <= core.xMax() + pitch // 2:
+        place_group(min(x, core.xMax() - group_width), min(y, core.yMax() - group_rows * row_height))
+        x += 2 * pitch
+    y += pitch
+    k += 1
+lattice = len(corners)
+
+
+def positions(kinds_wanted, groups):
+    points = []
+    for cx, ri in groups:
+        for kind in kinds_wanted:
+            ox, oy = kind_offset[kind]
+            points.append((cx + ox, row_ys[ri] + oy))
+    return points
+
+
+class Buckets:
+    def __init__(self, points, size):
+        self.size = size
+        self.cells = {}
+        for point in points:
+            self.cells.setdefault((point[0] // size, point[1] // size), []).append(point)
+
+    def nearest(self, x, y, limit):
+        best = None
+        span = limit // self.size + 1
+        bx, by = x // self.size, y // self.size
+        for i in range(bx - span, bx + span + 1):
+            for j in range(by - span, by + span + 1):
+                for px, py in self.cells.get((i, j), ()):
+                    distance = abs(px - x) + abs(py - y)
+                    if best is None or distance < best:
+                        best = distance
+        return best
+
+
+# Sample points on every free row, every micron, stand for register pins.
+target = int(REACH * dbu) - int(os.environ["SPARE_MARGIN_NM"])
+samples = []
+for y in row_ys[::2]:
+    for x0, x1, _ in rows_at[y]:
+        for x in range(x0, x1, dbu):
+            if not any(a <= x < b for a, b in obstacles.get(y, ()) if b - a > 4 * dbu):
+                samples.append((x, y + row_height // 2))
+
+
+
+def uncovered(points):
+    gaps = set()
+    for kinds_wanted in REACH_TYPES.values():
+        buckets = Buckets(positions(kinds_wanted, corners), 20 * dbu)
+        for x, y in points:
+            distance = buckets.nearest(x, y, target)
+            if distance is None or distance > target:
+                gaps.add((x, y))
+    return sorted(gaps)
+
+
+added = 0
+gaps = uncovered(samples)
+while gaps:
+    x, y = gaps[0]
+    if not place_group(x, y) or added >= 400:
+        fail(f"no room for a group near ({x / dbu:.2f}, {y / dbu:.2f})")
+    added += 1
+    gaps = uncovered(gaps)
+corners.sort(key=lambda c: (c[0], row_ys[c[1]]))
+
+
+# -----------------------------------------------------------------------------
+# Flops by domain
+# -----------------------------------------------------------------------------
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def trace_domain(net):
+    for _ in range(16):
+        if net is None:
+            return None
+        for domain, name in DOMAIN_NETS.items():
+            if net.getName() == name:
+                return domain
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        pin = "CLK" if inst.getMaster().getName().startswith("ICG") else "A"
+        iterm = inst.findITerm(pin)
+        net = iterm.getNet() if iterm else None
+    return None
+
+
+registers = {domain: [] for domain in DOMAIN_NETS}
+for inst in block.getInsts():
+    name = inst.getMaster().getName()
+    if not name.startswith(("DFF", "SDF")):
+        continue
+    clock = inst.findITerm("CLK")
+    domain = trace_domain(clock.getNet()) if clock else None
+    if domain:
+        registers[domain].append(inst.getLocation())
+
+flops = {domain: set() for domain in DOMAIN_NETS}
+flops["core"] = set(range(len(corners)))
+for domain in ("adc", "ring"):
+    while True:
+        chosen = [corners[i] for i in sorted(flops[domain])]
+        buckets = Buckets(positions([f"ff_{domain}"], chosen), 20 * dbu) if chosen else None
+        missing = [p for p in registers[domain]
+                   if buckets is None or (buckets.nearest(p[0], p[1], target) or target + 1) > target]
+        if not missing:
+            break
+        x, y = missing[0]
+        nearest = min(range(len(corners)),
+                      key=lambda i: abs(corners[i][0] - x) + abs(row_ys[corners[i][1]] - y))
+        if nearest in flops[domain]:
+            fail(f"{domain} register at ({x / dbu:.2f}, {y / dbu:.2f}) out of reach of every group")
+        flops[domain].add(nearest)
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+scan_en = block.findNet("scan_en")
+if scan_en is None:
+    fail("no scan_en net")
+clock_nets = {domain: block.findNet(name) for domain, name in DOMAIN_NETS.items()}
+for domain, net in clock_nets.items():
+    if net is None:
+        fail(f"no clock net {DOMAIN_NETS[domain]}")
+
+
+kept = []
+
+
+def create(kind_name, cell_master, x, y, orient, keep):
+    inst = odb.dbInst_create(block, cell_master, kind_name)
+    if inst is None:
+        fail(f"cannot create {kind_name}")
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    if keep:
+        kept.append(inst)
+    return inst
+
+
+counts = {}
+area = 0
+for number, (cx, ri) in enumerate(corners):
+    for level, cells in enumerate(layout):
+        y = row_ys[ri + level]
+        orient = [o for a, b, o in rows_at[y] if a <= cx < b][0]
+        for kind, pin, offset in cells:
+            domain = kind[3:] if kind.startswith("ff_") else None
+            if domain and number not in flops[domain]:
+                continue
+            name = f"spare_{number:03d}_{kind}"
+            if pin is None:
+                cell = create(name, kind_master[kind], cx + offset, y, orient, domain is None)
+                if domain:
+                    cell.findITerm("CLK").connect(clock_nets[domain])
+                    cell.findITerm("SE").connect(scan_en)
+                counts[kind_master[kind].getName()] = counts.get(kind_master[kind].getName(), 0) + 1
+                area += kind_master[kind].getWidth() * kind_master[kind].getHeight()
+            else:
+                tie = create(f"{name}_tie_{pin}", tie_master, cx + offset, y, orient, True)
+                net = odb.dbNet_create(block, f"{name}_{pin}")
+                kept.append(net)
+                tie.findITerm(tie_pin).connect(net)
+                block.findInst(name).findITerm(pin).connect(net)
+                counts[tie_master.getName()] = counts.get(tie_master.getName(), 0) + 1
+                area += tie_master.getWidth() * tie_master.getHeight()
+
+# A dont_touch cell takes no new connection, so the supplies come first.
+design.evalTclString("global_connect")
+for item in kept:
+    item.setDoNotTouch(True)
+
+print(f"SPARES {len(corners)} groups ({lattice} on the lattice, {added} added at gaps), "
+      f"group {group_width / dbu:.3f} um x {group_rows} rows")
+for domain in DOMAIN_NETS:
+    print(f"SPARES ff_{domain} in {len(flops[domain])} groups, {len(registers[domain])} registers")
+for name in sorted(counts):
+    print(f"SPARES {name:28s} {counts[name]:6d}")
+print(f"SPARES area {area / dbu / dbu:.1f} um2")
+
+design.writeDb(os.environ["OUT_DB"])
