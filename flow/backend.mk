@@ -121,7 +121,7 @@ eco_reports = status=0; pids=; \
 define eco_stage
 @ECO_PARASITICS=$(2) $(STAGE) $(1) $@ --in $(filter-out %.lib,$^) --env DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN \
   ECO_SLEW_MARGIN REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
-  ECO_MODES ECO_PARASITICS \
+  ECO_MODES ECO_PARASITICS ECO_HOLD_AFTER_SETUP \
   -- sh -c 'set -e; rm -rf $(3); mkdir -p $(3); \
     $(call eco_rcx,$(1),$(2),$(3),$<,input) \
     $(call eco_reports,$(1),$(2),$(3),$<,input) \
@@ -152,6 +152,7 @@ $(BUILD)/5_1_repair.odb: export ECO_SETUP_MARGIN := $(GLOBAL_SETUP_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_HOLD_MARGIN  := $(GLOBAL_HOLD_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_PORT_HOLD_MARGIN := $(GLOBAL_PORT_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_SLEW_MARGIN := $(GLOBAL_SLEW_MARGIN)
+$(BUILD)/5_1_repair.odb: export ECO_HOLD_AFTER_SETUP := $(if $(filter 1.2,$(RELEASE)),1)
 $(BUILD)/5_1_repair.odb: $(BUILD)/5_1_grt.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,5_1_repair,global,$(BUILD)/grt_repair)
 

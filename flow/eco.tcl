@@ -322,6 +322,15 @@ switch $step {
     if {$mode eq "func"} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(REPAIR_PASSES) \
         -repair_tns $::env(REPAIR_TNS) -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal
+
+      # Setup repair's threshold voltage swaps also speed up short paths, and
+      # took release 1.0's hold margin at FF from 12.0 to 5.6 ps on the
+      # global route. Where ECO_HOLD_AFTER_SETUP is set, hold is repaired once
+      # more behind them.
+      if {[info exists ::env(ECO_HOLD_AFTER_SETUP)] && $::env(ECO_HOLD_AFTER_SETUP) ne ""} {
+        report_mode $mode "after setup repair"
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+      }
     }
 
     # ---- legalize the new and resized cells only ------------------------------
