@@ -122,6 +122,7 @@ export SPARE_FLOP      := SDFHx1_ASAP7_75t_R
 export SPARE_CELLS     := inv_a:INVx2_ASAP7_75t_L inv_b:INVx2_ASAP7_75t_L buf:BUFx4_ASAP7_75t_L \
                           nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L aoi21:AOI21x1_ASAP7_75t_L \
                           oai21:OAI21x1_ASAP7_75t_L xor2:XOR2x2_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L
+export SCAN_SPARES     := spare_*
 CHAINS_IN := $(BUILD)/3_2_spares.odb
 else
 CHAINS_IN := $(BUILD)/3_2_global.odb
@@ -195,6 +196,7 @@ $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_global.odb flow/spares.py FORCE
 
 $(BUILD)/3_3_chains.odb: $(CHAINS_IN) flow/scan.py FORCE
 	@$(STAGE) 3_3_chains $@ --in $(STAGE_INPUTS) --env SCAN_CHAINS SCAN_DOMAINS SCAN_LOCKUP SCAN_OUT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
+	  SCAN_SPARES \
 	  -- env IN_DB=$< OUT_DB=$@ SCAN_STEP=stitch $(OPENROAD) -python -exit flow/scan.py
 
 $(BUILD)/3_4_drv.odb: $(BUILD)/3_3_chains.odb flow/drv.tcl flow/load.tcl $(FLOW_SDC_FILES) FORCE
@@ -262,6 +264,20 @@ scan-case-bad: $(CHECKED) $(LIBS_SS)
 	$(PYTHON) scripts/expect_failure.py "SE not at 1" -- \
 	  env IN_DB=$(CHECKED) CASE_MODE=shift CASE_SDC=tests/cases/scan_case/shift_scan_en_low.sdc NUM_THREADS=1 \
 	    $(OPENROAD) -exit scripts/scan_case.tcl
+
+# The hand-off LEF of release 1.2 against release 1.1's pins, on a LEF with
+# one pin moved and one left out
+LEF_PINS_CASE := tests/cases/lef_pins
+
+.PHONY: lef-pins-bad lef-pins-case
+
+lef-pins-bad:
+	$(PYTHON) scripts/expect_failure.py "LEF-PINS FAIL pin eq_valid LEF has M4 (473.010 63.576" \
+	  "LEF-PINS FAIL pin ring_in_valid missing from the LEF" "LEF-PINS FAIL 2 faults" -- \
+	  $(PYTHON) scripts/lef_pins.py $(LEF_PINS_CASE)/moved.lef signoff/fde_r12_pins.def
+
+lef-pins-case:
+	$(PYTHON) $(LEF_PINS_CASE)/make_moved.py
 
 ci-flow: check-flow fpcheck fpcheck-bad figures scan-case scan-case-bad
 

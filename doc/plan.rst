@@ -304,6 +304,81 @@ Commit     Change and reason
            found able to glitch into the crossing; same cycle at every port
 ========== ==================================================================
 
+7.3 Spare cells
+---------------
+
+From release 1.2 the block carries spare cells in its base layers, so that a later
+fix can be made in the metal layers alone. The spares stand in groups on a grid
+over the core. Each group holds the cells listed below, chosen for the fixes that
+this RTL most often needs: an inverted or gated bit, a 2:1 select on a register's
+input, a load enable, and a small counter or sticky status flag.
+
+========= ====================== ===== ===========================================
+Kind      Cell                   Count Typical use
+========= ====================== ===== ===========================================
+inv_a/b   INVx2_ASAP7_75t_L      2     inverted bit, select of a 2:1 mux
+buf       BUFx4_ASAP7_75t_L      1     long or heavily loaded net, hold delay
+nand2     NAND2x1_ASAP7_75t_L    1     gated bit, enable term
+nor2      NOR2x1_ASAP7_75t_L     1     gated bit, clear term
+aoi21     AOI21x1_ASAP7_75t_L    1     sticky flag (set or hold), enable with
+                                       clear
+oai21     OAI21x1_ASAP7_75t_L    1     the same with the other polarity
+xor2      XOR2x2_ASAP7_75t_L     1     counter bit, parity, inverted-by-select
+ao22      AO22x1_ASAP7_75t_L     1     2:1 select, load enable (the kit has no
+                                       mux cell)
+ff_core   SDFHx1_ASAP7_75t_R     1     register of the core_clk domain
+ff_adc    SDFHx1_ASAP7_75t_R     0-1   register of the adc_clk domain
+ff_ring   SDFHx1_ASAP7_75t_R     0-1   register of the ring_clk domain
+========= ====================== ===== ===========================================
+
+The combinational cells are the LVT cells that synthesis maps most of the logic
+to, in the sizes that it uses. The flop is the scan flop that every register of
+the block becomes, in RVT like the others. A flop with an asynchronous reset is
+not kept spare, because only ten registers of the block have one.
+
+Every data input of a spare, the flops' D included, has a TIELOx1_ASAP7_75t_R of
+its own beside it, which is the form that the tie repair of the design-rule stage
+leaves a constant in. No input floats or lies on a rail, and the outputs are left
+open. The spare cells are named ``spare_GGG_KIND``, their ties
+``spare_GGG_KIND_tie_PIN`` and the tie nets ``spare_GGG_KIND_PIN``, with the
+groups numbered west to east.
+
+Each spare flop is clocked from its domain's ungated root net (``clk_core``,
+``clk_adc`` or ``clk_ring``), so the tree builder gives it a leaf of that domain,
+and the chain stage stitches it among that domain's flops. Using one therefore
+changes neither its clock nor its chain, and the 16 chains stay balanced. Every
+group has a core flop. A group has an adc or ring flop where a register of that
+domain lies within 19 um of it after global placement.
+
+The groups are placed by the stage ``3_2_spares``, between global placement and
+the chains, since only then are the domains' registers in place. The stage starts
+from a diamond lattice with a pitch of 14 um: rows 14 um apart, points 28 um apart
+in a row, every other row shifted by 14 um, so every place lies within 14 um, in x
+plus y, of a lattice point. A group is 3.024 um wide and five rows high, and its
+cells lie within 3 um of its corner. Each point is moved to the nearest place
+where the whole group stands on rows, clear of the SRAMs and their halos, the pin
+channels' blockages, the tap cells, and the M5 straps with a site on either side,
+under which the rails' via stacks lie. The stage then adds a group at every place
+on the rows that is farther than 19 um from a spare of some type, which keeps 1 um
+of the 20 um reach for pin offsets. On release 1.0's global placement this gave
+130 groups (126 on the lattice) and 291.5 um2, about 1.4 % of the cell area
+against the budget of 2 %.
+
+The combinational spares, their ties and the tie nets are dont_touch, so that tie,
+design-rule and timing repair leave them as placed. The flops are not, because a
+dont_touch cell takes no new connection and the tree builder must connect its
+clock. Their scan output may get hold buffers in the shift mode like any chain
+link, and nothing else may change them. The global route repair of release 1.2
+also repairs hold once more behind the setup repair's threshold voltage swaps,
+which took release 1.0's hold margin at FF from 12.0 to 5.6 ps.
+
+``make spares`` (``scripts/spare_figures.py``) reports the spares by master and
+area from the final database, the greatest and 95th-percentile distance from
+every register to the nearest spare of each type and to a spare flop of its own
+domain, and checks the ties, clocks and chains of the spares. It fails above 2 %
+of the cell area or 20 um, and ``make spares-bad`` shows it failing on a grid
+with a gap.
+
 .. include:: units/flow.rst
 
 8. Verification

@@ -14,7 +14,7 @@ ECO_FINAL  := $(ECO_DIR)/6_final.odb
 include eco/source.mk
 include flow/eco_timing.mk
 
-.PHONY: eco eco-synth eco-apply eco-gds release-1.0-check release-1.0-check-bad
+.PHONY: eco eco-synth eco-apply eco-gds release-1.0-check release-1.0-check-bad release-1.1-check release-1.1-check-bad pin-def
 
 eco:       $(ECO_FINAL)
 eco-synth: $(ECO_DIR)/1_synth.v
@@ -33,6 +33,26 @@ release-1.0-check: $(ECO_BASE)
 
 release-1.0-check-bad:
 	$(PYTHON) scripts/expect_failure.py "FAILED" -- sha256sum --check --strict tests/cases/eco/release_wrong.sha256
+
+# =============================================================================
+# Release 1.1 as rebuilt
+# =============================================================================
+# Release 1.2 keeps release 1.1's outline and pins, and release 1.1 must
+# rebuild as it was signed off.
+RELEASE_1_1_SUMS := eco/release_1.1.sha256
+
+release-1.1-check: $(ECO_FINAL)
+	sha256sum --check --strict $(RELEASE_1_1_SUMS)
+
+# The bad sums differ only in 6_final.v, so they need the ECO's outputs: with
+# them missing the warning below is not printed and the target fails.
+release-1.1-check-bad:
+	$(PYTHON) scripts/expect_failure.py "build/eco1/6_final.v: FAILED" "WARNING: 1 computed checksum did NOT match" -- \
+	  sha256sum --check --strict tests/cases/eco/release_1.1_wrong.sha256
+
+# Release 1.2's frozen pins, rows and SRAMs, from release 1.1's final database
+pin-def: $(ECO_FINAL)
+	$(OPENROAD) -python -exit scripts/pin_def.py $(ECO_FINAL) signoff/fde_r12_pins.def --release 1.1 --threads 1
 
 # =============================================================================
 # Synthesis of the patched RTL
@@ -250,7 +270,7 @@ eco-picture: $(ECO_FINAL)
 eco-compare-case:
 	$(OPENROAD) -python -exit $(ECO_COMPARE_CASE)/make_compare_case.py
 
-ECO_OWN_CHECKS := eco-compare eco-compare-bad eco-corners-bad eco-corner-deck eco-corner-deck-bad release-1.0-check release-1.0-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
+ECO_OWN_CHECKS := eco-compare eco-compare-bad eco-corners-bad eco-corner-deck eco-corner-deck-bad release-1.0-check release-1.0-check-bad release-1.1-check release-1.1-check-bad eco-clock-figures clock-figures-bad drc-guard-bad \
                   eco-fpcheck fpcheck-bad eco-figures eco-scan-case eco-occ-sdf occ eco-reset-sim eco-scan-sim
 
 eco-own-checks:

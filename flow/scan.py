@@ -15,6 +15,7 @@ DOMAINS    = os.environ["SCAN_DOMAINS"].split()
 LOCKUP     = os.environ["SCAN_LOCKUP"]
 OUT_BUFFER = os.environ["SCAN_OUT_BUFFER"]
 BAND       = float(os.environ["SCAN_BAND"])
+SPARES     = os.environ.get("SCAN_SPARES", "")
 
 openroad.set_thread_count(int(os.environ["NUM_THREADS"]))
 tech = openroad.Tech()
@@ -197,7 +198,16 @@ def stitch():
         by_domain.setdefault(clock_domain(inst), []).append(inst)
     order = []
     for name in sorted(by_domain, key=lambda d: sum(i.getLocation()[0] for i in by_domain[d]) / len(by_domain[d])):
-        order.extend((name, inst) for inst in serpentine(by_domain[name]))
+        members = serpentine(by_domain[name])
+        # A domain's last flop drives the long link to the next domain's
+        # lockup latch, which design-rule repair buffers and upsizes. Spare
+        # flops (SCAN_SPARES) must keep their size, so the last register of
+        # the domain is moved behind them.
+        if SPARES:
+            registers = [i for i, inst in enumerate(members) if not fnmatch.fnmatchcase(inst.getName(), SPARES)]
+            if registers and registers[-1] != len(members) - 1:
+                members.append(members.pop(registers[-1]))
+        order.extend((name, inst) for inst in members)
 
     outputs = free_scan_outputs()
     lockup_master = db.findMaster(LOCKUP)
