@@ -279,6 +279,21 @@ lef-pins-bad:
 lef-pins-case:
 	$(PYTHON) $(LEF_PINS_CASE)/make_moved.py
 
+# The gap case lacks its north-east group, so the registers in that corner
+# are out of reach. The full grid built beside it passes.
+SPARE_CASE := tests/cases/spares
+
+.PHONY: spares-bad spares-case
+
+spares-bad:
+	$(PYTHON) scripts/expect_failure.py "farther than 20 um from any inv spare" \
+	  "farther than 20 um from any ff_ring spare" "in x 38.3 to 46.3 um, y 22.3 to 30.4 um" -- \
+	  $(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/gap.def
+	$(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/full.def
+
+spares-case:
+	$(OPENROAD) -python -exit $(SPARE_CASE)/make_gap.py
+
 ci-flow: check-flow fpcheck fpcheck-bad figures scan-case scan-case-bad
 
 EARLY_CONFIG := $(if $(filter 1.2,$(RELEASE)),signoff/fde_r12.toml,signoff/fde.toml)
@@ -351,16 +366,16 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Release 1.1's patched copy adds its own function checks, model tests, ring
-# unit bench and reset simulation to the second make, with the bad cases of
-# the ECO's route comparison and corner check. Two makes share the CI's jobs. The chain runs synthesis through the
-# legalized placement on its make's own job, and then the early sign-off
-# beside the flow checks, which take the jobs that the other make frees. The
-# function checks, the model tests, the unit benches, the simulations and the
-# unit mutants run in the other make at a lower priority, in that order. The
-# reset simulation and the mutants are kept to the end because their many
-# parallel compiles and runs, started first, slowed the chain's synthesis.
-# Output is grouped by target.
+# Two makes share the CI's jobs. The chain runs release 1.2's flow, spares
+# included, from synthesis through the legalized placement on its make's own
+# job, and then the early sign-off beside the flow checks and the spare figures,
+# which take the jobs that the other make frees. The function checks, the model
+# tests, the unit benches, the simulations and the unit mutants run in the other
+# make at a lower priority, in that order, followed by release 1.1's checks on
+# its patched copy and the bad cases of the ECO scripts, the spare figures and
+# the LEF pin check. The reset simulation and the mutants are kept to the end
+# because their many parallel compiles and runs, started first, slowed the
+# chain's synthesis. Output is grouped by target.
 CI_JOBS ?= 4
 
 .PHONY: ci-chain ci-checks ci-function
@@ -369,11 +384,12 @@ ci:
 	$(MAKE) -j$(CI_JOBS) ci-chain ci-checks
 
 ci-chain:
-	$(MAKE) --output-sync=target early ci-flow
+	$(MAKE) --output-sync=target RELEASE=1.2 early ci-flow spares SPARES_DB=build/r12/3_ci.odb
 
 ci-checks:
 	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \
-	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad eco-corner-deck-bad
+	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad eco-corner-deck-bad \
+	  spares-bad lef-pins-bad
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)
