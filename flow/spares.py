@@ -12,8 +12,13 @@ REACH  = float(os.environ["SPARE_REACH"])
 PITCH  = float(os.environ["SPARE_PITCH"])
 TIE    = os.environ["SPARE_TIE"].split()
 FLOP   = os.environ["SPARE_FLOP"]
+FREE_FLOP = os.environ["SPARE_FREE_FLOP"]
 KINDS  = [item.split(":") for item in os.environ["SPARE_CELLS"].split()]
-DOMAIN_NETS = {"core": "clk_core", "adc": "clk_adc", "ring": "clk_ring"}
+# The scanned domains, and the clock controllers' free-running port clocks,
+# whose registers stay off the chains
+DOMAIN_NETS = {"core": "clk_core", "adc": "clk_adc", "ring": "clk_ring",
+               "core_clk": "core_clk", "adc_clk": "adc_clk"}
+SCANNED = ("core", "adc", "ring")
 
 openroad.set_thread_count(int(os.environ["NUM_THREADS"]))
 tech = openroad.Tech()
@@ -45,11 +50,11 @@ def master(name):
 tie_master = master(TIE[0])
 tie_pin = TIE[1]
 kind_master = {kind: master(name) for kind, name in KINDS}
-kind_master.update({f"ff_{domain}": master(FLOP) for domain in DOMAIN_NETS})
+kind_master.update({f"ff_{domain}": master(FLOP if domain in SCANNED else FREE_FLOP) for domain in DOMAIN_NETS})
 TEMPLATE = [
     ["inv_a", "inv_b", "buf", "nand2"],
-    ["nor2", "aoi21"],
-    ["oai21", "xor2"],
+    ["nor2", "aoi21", "ff_core_clk"],
+    ["oai21", "xor2", "ff_adc_clk"],
     ["ao22", "ff_core"],
     ["ff_adc", "ff_ring"],
 ]
@@ -299,22 +304,28 @@ for inst in block.getInsts():
     if domain:
         registers[domain].append(inst.getLocation())
 
+# A group holds a flop of every domain with a register within reach of it.
+# A register that no group reaches, which global placement can leave on an
+# SRAM, gives the nearest group a flop too.
 flops = {domain: set() for domain in DOMAIN_NETS}
-flops["core"] = set(range(len(corners)))
-for domain in ("adc", "ring"):
-    while True:
-        chosen = [corners[i] for i in sorted(flops[domain])]
-        buckets = Buckets(positions([f"ff_{domain}"], chosen), 20 * dbu) if chosen else None
-        missing = [p for p in registers[domain]
-                   if buckets is None or (buckets.nearest(p[0], p[1], target) or target + 1) > target]
-        if not missing:
-            break
-        x, y = missing[0]
-        nearest = min(range(len(corners)),
-                      key=lambda i: abs(corners[i][0] - x) + abs(row_ys[corners[i][1]] - y))
-        if nearest in flops[domain]:
-            fail(f"{domain} register at ({x / dbu:.2f}, {y / dbu:.2f}) out of reach of every group")
-        flops[domain].add(nearest)
+beyond = {domain: 0 for domain in DOMAIN_NETS}
+for domain in DOMAIN_NETS:
+    if not registers[domain]:
+        continue
+    kind = f"ff_{domain}"
+    slots = positions([kind], corners)
+    index = Buckets(registers[domain], 20 * dbu)
+    for number, (x, y) in enumerate(slots):
+        distance = index.nearest(x, y, target)
+        if distance is not None and distance <= target:
+            flops[domain].add(number)
+    chosen = Buckets(positions([kind], [corners[i] for i in flops[domain]]), 20 * dbu)
+    for x, y in registers[domain]:
+        distance = chosen.nearest(x, y, target)
+        if distance is None or distance > target:
+            beyond[domain] += 1
+            flops[domain].add(min(range(len(corners)),
+                                  key=lambda i: abs(corners[i][0] - x) + abs(row_ys[corners[i][1]] - y)))
 
 # -----------------------------------------------------------------------------
 # Cells
@@ -358,6 +369,7 @@ for number, (cx, ri) in enumerate(corners):
                 cell = create(name, kind_master[kind], cx + offset, y, orient, domain is None)
                 if domain:
                     cell.findITerm("CLK").connect(clock_nets[domain])
+                if domain in SCANNED:
                     cell.findITerm("SE").connect(scan_en)
                 counts[kind_master[kind].getName()] = counts.get(kind_master[kind].getName(), 0) + 1
                 area += kind_master[kind].getWidth() * kind_master[kind].getHeight()
@@ -378,7 +390,8 @@ for item in kept:
 print(f"SPARES {len(corners)} groups ({lattice} on the lattice, {added} added at gaps), "
       f"group {group_width / dbu:.3f} um x {group_rows} rows")
 for domain in DOMAIN_NETS:
-    print(f"SPARES ff_{domain} in {len(flops[domain])} groups, {len(registers[domain])} registers")
+    print(f"SPARES ff_{domain} in {len(flops[domain])} groups, {len(registers[domain])} registers, "
+          f"{beyond[domain]} beyond {target / dbu:.1f} um of every group")
 for name in sorted(counts):
     print(f"SPARES {name:28s} {counts[name]:6d}")
 print(f"SPARES area {area / dbu / dbu:.1f} um2")

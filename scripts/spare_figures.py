@@ -27,12 +27,14 @@ COMBINATIONAL = {
     "ao22":  "AO22x1_ASAP7_75t_L",
 }
 FLOPS = {
-    "ff_core": "SDFHx1_ASAP7_75t_R",
-    "ff_adc":  "SDFHx1_ASAP7_75t_R",
-    "ff_ring": "SDFHx1_ASAP7_75t_R",
+    "ff_core":     "SDFHx1_ASAP7_75t_R",
+    "ff_adc":      "SDFHx1_ASAP7_75t_R",
+    "ff_ring":     "SDFHx1_ASAP7_75t_R",
+    "ff_core_clk": "DFFHQNx1_ASAP7_75t_R",
+    "ff_adc_clk":  "DFFHQNx1_ASAP7_75t_R",
 }
 PLANNED       = {**COMBINATIONAL, **FLOPS}
-EVERY_GROUP   = list(COMBINATIONAL) + ["ff_core"]
+EVERY_GROUP   = list(COMBINATIONAL)
 TIE_MASTER    = "TIELOx1_ASAP7_75t_R"
 TIE_OUTPUT    = "L"
 KIND_PATTERN  = "|".join(PLANNED)
@@ -49,9 +51,14 @@ REACH_TYPES = {
     "xor2":  ("xor2",),
     "ao22":  ("ao22",),
 }
-DOMAINS        = ("core", "adc", "ring")
+# The clock controllers' registers run on the free port clocks, off the
+# chains, and are a domain each.
+DOMAINS        = ("core", "adc", "ring", "core_clk", "adc_clk", "ring_clk")
+SCANNED        = ("core", "adc", "ring")
 DOMAIN_NETS    = {"clk_core": "core", "clk_adc": "adc", "clk_ring": "ring"}
-PORT_NETS      = {"core_clk": "core", "adc_clk": "adc", "ring_clk": "ring"}
+PORT_NETS      = {"core_clk": "core_clk", "adc_clk": "adc_clk", "ring_clk": "ring_clk"}
+SOURCE_NET     = {**{domain: net for net, domain in DOMAIN_NETS.items()},
+                  **{domain: net for net, domain in PORT_NETS.items()}}
 SCAN_CLOCK     = "scan_clk"
 SCAN_ENABLE    = "scan_en"
 REGISTER_TYPES = ("DFF", "SDF", "ASYNC_DFF")
@@ -350,10 +357,12 @@ for name, (group, kind, inst) in sorted(spares.items()):
     check_tie(name, inst.findITerm("D"))
     domain = kind.split("_", 1)[1]
     source, gated = trace_clock(input_net(inst, "CLK"))
-    if DOMAIN_NETS.get(source) != domain:
-        problem("integrity", f"{name}/CLK traces to {source}, not clk_{domain}")
+    if source != SOURCE_NET[domain]:
+        problem("integrity", f"{name}/CLK traces to {source}, not {SOURCE_NET[domain]}")
     elif gated:
-        problem("integrity", f"{name}/CLK passes a clock gate on the way to clk_{domain}")
+        problem("integrity", f"{name}/CLK passes a clock gate on the way to {SOURCE_NET[domain]}")
+    if domain not in SCANNED:
+        continue
     if not reaches_scan_enable(input_net(inst, "SE")):
         problem("integrity", f"{name}/SE is not on the {SCAN_ENABLE} tree")
     scan_in = input_net(inst, "SI")
@@ -374,8 +383,8 @@ for name, (group, kind, pin, inst) in sorted(ties.items()):
     else:
         problem("integrity", f"{name} has no spare_{group:03d}_{kind}")
 
-print(f"SPARES groups {len(groups)}, ff_adc in {sum('ff_adc' in k for k in groups.values())}, "
-      f"ff_ring in {sum('ff_ring' in k for k in groups.values())}")
+print(f"SPARES groups {len(groups)}, " + ", ".join(
+    f"{kind} in {sum(kind in kinds for kinds in groups.values())}" for kind in FLOPS))
 figures["groups"] = len(groups)
 
 # -----------------------------------------------------------------------------
