@@ -173,3 +173,80 @@ taken, and each is listed below with the case that forced it.
      - The adc correlator's Gb128 output fed nothing, so synthesis removed its adders while the plan still showed two lattices.
      - One seven-stage lattice gives Ga128 only. The channel estimator keeps the complementary pair at chip rate.
      - model test ``test_r4_lattice_equals_direct_correlation``
+
+5. Review of the spare plan
+===========================
+
+The spare plan of release 1.2 (design plan, section 7.3) was reviewed before the
+release was placed, by working concrete cases through the plan and through the spare
+stage's output on a trial: the stage run on release 1.0's global placement, followed
+by the chain and design-rule stages and a legalization. The faults found are listed
+below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - major
+     - A group took an adc or ring flop only where one was needed to cover a register that nothing else covered. Group 031 had 375 adc registers within 20 um and no adc flop, and 11 of 34 groups in reach of adc registers had none.
+     - A group holds a flop of every domain that has a register within 19 um of the flop's place after global placement.
+     - spare stage log of run 017; ``make spares``
+   * - P2
+     - major
+     - A metal-only fix cannot rewire a spare: OpenROAD stops on a connection to a dont_touch cell (ODB-0369, ODB-0370) or tie net (ODB-0372), and the plan did not say so.
+     - The plan states that a fix first clears dont_touch on the spare it uses, that spare's tie nets and the ties it takes off, and leaves the others flagged.
+     - design plan, section 7.3
+   * - P3
+     - minor
+     - Every group had a core flop, so 21 core flops in the west had no core register within 20 um. They lengthened the core tree's reach by 69 um and made chain links of up to 107 um.
+     - Core flops follow the same reach rule as the other domains.
+     - spare stage log of run 017; ``make clock-figures``
+   * - P4
+     - minor
+     - Design-rule repair upsized spare_032_ff_ring to SDFHx2, because it drove the long link to the next domain's lockup latch, and the wider flop overlapped its tie (DPL-0033).
+     - The chain stage puts a domain's last register behind its spare flops (``SCAN_SPARES``), and the plan names the rule. The spare figures fail on any spare whose master changed.
+     - trial's legalization with the rule: 0 of 3,954 spares moved or resized; ``make spares`` on run 017
+   * - P5
+     - minor
+     - The clock controllers' 26 registers run on the free port clocks, off the chains, and no spare flop shared their clock.
+     - Unscanned DFFHQNx1 spares on ``core_clk`` and ``adc_clk`` near those registers.
+     - ``make spares`` on run 017 (reach of the core_clk and adc_clk domains)
+   * - P6
+     - minor
+     - The plan said that synthesis maps to every spare cell, but it places no INVx2 or BUFx4. Repair adds both.
+     - The plan's wording.
+     - design plan, section 7.3
+
+The cases that held on the trial are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Case
+     - Result
+     - Covered by
+   * - Groups clear of taps, pin-channel blockages, SRAM halos and the M5 straps with their via stacks
+     - no overlap in 130 groups of at most 3.024 x 1.35 um
+     - trial; ``make spares`` (placement), sign-off placement
+   * - Ties: one per data input, not shared, not floating, not on a rail, kept by the tie and design-rule repair
+     - 2,627 ties on 2-pin dont_touch nets, none changed
+     - trial's design-rule stage; ``make spares``
+   * - Spare flops on their domain's ungated root net, chained among the domain's flops
+     - every spare flop; chains 1,816 to 1,817 flops (0.06 %)
+     - trial's chain stage; ``make fpcheck``, ``make scan-sim``
+   * - Reach on release 1.0's routed placement, where registers moved up to 85.5 um after global placement
+     - at most 16.97 um for a combinational type and 18.66 um for a flop of the register's domain
+     - trial; ``make spares`` on run 017
+   * - A 2:1 mux (ao22 and an inverter of one group) and a sticky flag (flop and aoi21 of one group)
+     - within 17.04 um and 19.03 um of every register
+     - trial
+   * - Area against 2 % of the cell area
+     - 291.5 um2, 1.41 % of release 1.1's 20,634.7 um2
+     - trial; ``make spares`` on run 017

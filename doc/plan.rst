@@ -326,15 +326,20 @@ oai21     OAI21x1_ASAP7_75t_L    1     the same with the other polarity
 xor2      XOR2x2_ASAP7_75t_L     1     counter bit, parity, inverted-by-select
 ao22      AO22x1_ASAP7_75t_L     1     2:1 select, load enable (the kit has no
                                        mux cell)
-ff_core   SDFHx1_ASAP7_75t_R     1     register of the core_clk domain
+ff_core   SDFHx1_ASAP7_75t_R     0-1   register of the core_clk domain
 ff_adc    SDFHx1_ASAP7_75t_R     0-1   register of the adc_clk domain
 ff_ring   SDFHx1_ASAP7_75t_R     0-1   register of the ring_clk domain
+ff_*_clk  DFFHQNx1_ASAP7_75t_R   0-1   clock controller register on the free
+                                       core_clk or adc_clk port clock
 ========= ====================== ===== ===========================================
 
-The combinational cells are the LVT cells that synthesis maps most of the logic
-to, in the sizes that it uses. The flop is the scan flop that every register of
-the block becomes, in RVT like the others. A flop with an asynchronous reset is
-not kept spare, because only ten registers of the block have one.
+The combinational cells are LVT, the flavour of the logic, in sizes that the flow
+already places: synthesis maps to the NAND, NOR, AOI, OAI, XOR and AO22 cells
+shown, and timing repair adds the INVx2 and BUFx4. The scanned flop is the scan
+flop that every register of the block becomes, in RVT like the others. The clock
+controllers' 26 registers run on the free port clocks and stay off the chains, so
+their spare is the plain flop that they map to. A flop with an asynchronous reset
+is not kept spare, because only ten registers of the block have one.
 
 Every data input of a spare, the flops' D included, has a TIELOx1_ASAP7_75t_R of
 its own beside it, which is the form that the tie repair of the design-rule stage
@@ -343,12 +348,17 @@ open. The spare cells are named ``spare_GGG_KIND``, their ties
 ``spare_GGG_KIND_tie_PIN`` and the tie nets ``spare_GGG_KIND_PIN``, with the
 groups numbered west to east.
 
-Each spare flop is clocked from its domain's ungated root net (``clk_core``,
+Each spare scan flop is clocked from its domain's ungated root net (``clk_core``,
 ``clk_adc`` or ``clk_ring``), so the tree builder gives it a leaf of that domain,
 and the chain stage stitches it among that domain's flops. Using one therefore
-changes neither its clock nor its chain, and the 16 chains stay balanced. Every
-group has a core flop. A group has an adc or ring flop where a register of that
-domain lies within 19 um of it after global placement.
+changes neither its clock nor its chain, and the 16 chains stay balanced. The
+last register of each domain in chain order drives the link to the next domain's
+lockup latch, which design-rule repair buffers and upsizes. A spare flop there
+was upsized in a trial and overlapped its tie, so the chain stage
+(``SCAN_SPARES``) puts a domain's last register behind its spare flops. A group
+has a flop of a domain where a register of that domain lies within 19 um of the
+flop's place after global placement, and the controllers' flops are clocked from
+``core_clk`` or ``adc_clk`` directly.
 
 The groups are placed by the stage ``3_2_spares``, between global placement and
 the chains, since only then are the domains' registers in place. The stage starts
@@ -368,7 +378,10 @@ The combinational spares, their ties and the tie nets are dont_touch, so that ti
 design-rule and timing repair leave them as placed. The flops are not, because a
 dont_touch cell takes no new connection and the tree builder must connect its
 clock. Their scan output may get hold buffers in the shift mode like any chain
-link, and nothing else may change them. The global route repair of release 1.2
+link, and nothing else may change them. A metal-only fix must therefore first
+clear dont_touch on the spare that it uses, on that spare's tie nets and on the
+ties that it takes off, since OpenROAD stops on a connection to a dont_touch cell
+or net (ODB-0369 to ODB-0372). The spares that it leaves keep the flag. The global route repair of release 1.2
 also repairs hold once more behind the setup repair's threshold voltage swaps,
 which took release 1.0's hold margin at FF from 12.0 to 5.6 ps.
 

@@ -1444,3 +1444,39 @@ sign-off run                       33        ``-j 9``, beside the views and the 
 ================================== ========= ===================================================
 
 ``make signoff`` thus took 179 minutes, and the build to the ECO's GDS about 143.
+
+14 Release 1.2
+==============
+
+Release 1.2 places and routes release 1.1's function anew, with spare cells in the
+base layers (design plan, section 7.3). ``make signoff`` builds it with
+``RELEASE=1.2``, which sets the build folder to ``build/r12``, copies and patches the
+RTL there as release 1.1's build does (``eco/source.mk``), and reads
+``flow/release12.mk`` in place of ``eco/eco.mk``. Releases 1.0 and 1.1 keep their
+targets (``make signoff-1.0``, ``make signoff-1.1``), and every change to a stage that
+they also run holds only where release 1.2's build sets it. The changes are listed
+below with the report that gave each.
+
+============================ ================================= ==========================================
+Change                       Setting                           Reason
+============================ ================================= ==========================================
+spare stage ``3_2_spares``   ``SPARE_*``, chains read its      the spare plan; its domains need the
+after global placement       database                          registers' places
+chain order                  ``SCAN_SPARES``                   a trial's design-rule repair upsized a
+                                                               spare flop that drove the link to the next
+                                                               domain's lockup latch (SDFHx1 to SDFHx2,
+                                                               overlapping its tie, DPL-0033)
+hold repair behind the       ``ECO_HOLD_AFTER_SETUP``,         release 1.0's functional setup repair took
+global route repair's setup  global route repair only          hold at FF from 12.0 to 5.7 ps, under the
+repair                                                         stage's 12 ps margin (its log)
+starting utilization         ``FPCHECK_START``                 counts the spares: the floorplan check
+                                                               reads ``3_2_spares.odb``
+============================ ================================= ==========================================
+
+Floorplan, SRAM places, power grid, constraints and every other setting are
+release 1.0's. The sign-off configuration ``signoff/fde_r12.toml`` holds ports, pins,
+pin order and outline frozen against ``signoff/fde_r12_pins.def``, which
+``scripts/pin_def.py`` writes from release 1.1's final database (``make pin-def``) with
+that database's SHA-256 in its header. The sign-off command needs cells in a frozen
+start, so the file also holds release 1.1's rows and SRAMs. ``make lef-pins`` compares
+release 1.2's hand-off LEF with the same file.

@@ -206,7 +206,7 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations, flow through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations; release 1.2's flow with its spares through legalized global placement with the constraint checks in every mode, floorplan check, spare figures, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check, the spare figures and the LEF pin check |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
@@ -223,9 +223,15 @@ pytest where they are missing.
 | `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
-| `make signoff` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
+| `make signoff` | release 1.2: release 1.1's RTL with spare cells, from synthesis to GDS in `build/r12` (`RELEASE=1.2`), then `signoff run signoff/fde_r12.toml --release` beside the views, their read-back and the project's own checks |
+| `make signoff-1.1` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
 | `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
 | `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
+| `make release-1.1-check` | SHA-256 of the rebuilt release 1.1 database and netlists against `eco/release_1.1.sha256` (`release-1.1-check-bad`: its bad case) |
+| `make RELEASE=1.2 spares` | spare inventory and area by master, each register's distance to the nearest spare of each type, and the spares' ties, clocks and chains, on release 1.2's final database (`SPARES_DB` for another; `spares-bad`: its bad case) |
+| `make RELEASE=1.2 lef-pins` | release 1.2's hand-off LEF against release 1.1's pins and outline (`lef-pins-bad`: its bad case) |
+| `make pin-def` | writes release 1.2's frozen start `signoff/fde_r12_pins.def` from release 1.1's final database |
+| `make RELEASE=1.2 place`, `gds`, ... | any stage of release 1.2 in `build/r12` |
 | `make eco` | the ECO's stages on release 1.0's final database: patch, window route with its corner check, the router's check of the window, restore, settle, timing, final database (`build/eco1/`) |
 | `make eco-views`, `make eco-views-check` | the ECO's hand-off views and their read-back |
 | `make eco-compare`, `make eco-corner-deck`, `make eco-picture` | the ECO's nets against release 1.0 as the frozen check counts them (at most 80), the deck's corner rules over the route's window, and a picture of the window; `eco-compare-bad`, `eco-corners-bad` and `eco-corner-deck-bad` are their bad cases |
