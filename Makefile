@@ -120,6 +120,7 @@ export SPARE_MARGIN_NM := 1000
 export SPARE_TIE       := TIELOx1_ASAP7_75t_R L
 export SPARE_FLOP      := SDFHx1_ASAP7_75t_R
 export SPARE_FREE_FLOP := DFFHQNx1_ASAP7_75t_R
+export SPARE_CONTROLLER_MARGIN := 10
 export SPARE_CELLS     := inv_a:INVx2_ASAP7_75t_L inv_b:INVx2_ASAP7_75t_L buf:BUFx4_ASAP7_75t_L \
                           nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L aoi21:AOI21x1_ASAP7_75t_L \
                           oai21:OAI21x1_ASAP7_75t_L xor2:XOR2x2_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L
@@ -192,7 +193,7 @@ $(BUILD)/3_2_global.odb: $(BUILD)/3_1_scan.odb flow/place.tcl flow/load.tcl $(FL
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/place.tcl
 
 $(BUILD)/3_2_spares.odb: $(BUILD)/3_2_global.odb flow/spares.py FORCE
-	@$(STAGE) 3_2_spares $@ --in $(STAGE_INPUTS) --env SPARE_REACH SPARE_PITCH SPARE_MARGIN_NM SPARE_TIE SPARE_FLOP SPARE_FREE_FLOP SPARE_CELLS \
+	@$(STAGE) 3_2_spares $@ --in $(STAGE_INPUTS) --env SPARE_REACH SPARE_PITCH SPARE_MARGIN_NM SPARE_TIE SPARE_FLOP SPARE_FREE_FLOP SPARE_CONTROLLER_MARGIN SPARE_CELLS \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -python -exit flow/spares.py
 
 $(BUILD)/3_3_chains.odb: $(CHAINS_IN) flow/scan.py FORCE

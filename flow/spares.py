@@ -190,6 +190,8 @@ def place_group(x, y):
         return False
     taken.add(spot)
     corners.append(spot)
+    cx, ri = spot
+    add_obstacle(cx, row_ys[ri], cx + group_width, row_ys[ri] + group_rows * row_height)
     return True
 
 
@@ -234,14 +236,14 @@ class Buckets:
         return best
 
 
-# Sample points on every free row, every micron, stand for register pins.
+# Sample points every micron on every row stand for register pins. The pin
+# channels count too, since legalization and repair put registers there.
 target = int(REACH * dbu) - int(os.environ["SPARE_MARGIN_NM"])
 samples = []
-for y in row_ys[::2]:
+for y in row_ys:
     for x0, x1, _ in rows_at[y]:
         for x in range(x0, x1, dbu):
-            if not any(a <= x < b for a, b in obstacles.get(y, ()) if b - a > 4 * dbu):
-                samples.append((x, y + row_height // 2))
+            samples.append((x, y + row_height // 2))
 
 
 
@@ -256,14 +258,21 @@ def uncovered(points):
     return sorted(gaps)
 
 
+# A place that a new group does not cover, such as the far side of an SRAM's
+# pin channel, is counted and left to the spare figures, which judge the
+# registers where they end up.
 added = 0
+unreached = []
 gaps = uncovered(samples)
 while gaps:
     x, y = gaps[0]
-    if not place_group(x, y) or added >= 400:
-        fail(f"no room for a group near ({x / dbu:.2f}, {y / dbu:.2f})")
-    added += 1
+    if added >= 400:
+        fail(f"grid not closed after {added} added groups")
+    if place_group(x, y):
+        added += 1
     gaps = uncovered(gaps)
+    if gaps and gaps[0] == (x, y):
+        unreached.append(gaps.pop(0))
 corners.sort(key=lambda c: (c[0], row_ys[c[1]]))
 
 
@@ -304,6 +313,21 @@ for inst in block.getInsts():
     if domain:
         registers[domain].append(inst.getLocation())
 
+# The tree stage moves each clock controller by the offset between its cells'
+# centroid and that of its domain's registers, so its registers are judged
+# where they will stand, and with a wider reach for that estimate.
+CONTROLLERS = {"core_clk": ("u_core_ctrl.", "core"), "adc_clk": ("u_adc_ctrl.", "adc")}
+for domain, (prefix, served) in CONTROLLERS.items():
+    cells = [inst.getLocation() for inst in block.getInsts() if inst.getName().startswith(prefix)]
+    if not cells or not registers[served] or not registers[domain]:
+        continue
+    dx = sum(p[0] for p in registers[served]) / len(registers[served]) - sum(p[0] for p in cells) / len(cells)
+    dy = sum(p[1] for p in registers[served]) / len(registers[served]) - sum(p[1] for p in cells) / len(cells)
+    registers[domain] = [(int(p[0] + dx), int(p[1] + dy)) for p in registers[domain]]
+    print(f"SPARES {domain} registers expected after the tree stage near "
+          f"({registers[domain][0][0] / dbu:.1f}, {registers[domain][0][1] / dbu:.1f}) um")
+controller_margin = int(float(os.environ["SPARE_CONTROLLER_MARGIN"]) * dbu)
+
 # A group holds a flop of every domain with a register within reach of it.
 # A register that no group reaches, which global placement can leave on an
 # SRAM, gives the nearest group a flop too.
@@ -315,9 +339,10 @@ for domain in DOMAIN_NETS:
     kind = f"ff_{domain}"
     slots = positions([kind], corners)
     index = Buckets(registers[domain], 20 * dbu)
+    reach = target + (controller_margin if domain in CONTROLLERS else 0)
     for number, (x, y) in enumerate(slots):
-        distance = index.nearest(x, y, target)
-        if distance is not None and distance <= target:
+        distance = index.nearest(x, y, reach)
+        if distance is not None and distance <= reach:
             flops[domain].add(number)
     chosen = Buckets(positions([kind], [corners[i] for i in flops[domain]]), 20 * dbu)
     for x, y in registers[domain]:
@@ -387,6 +412,7 @@ design.evalTclString("global_connect")
 for item in kept:
     item.setDoNotTouch(True)
 
+print(f"SPARES {len(unreached)} sampled places on the rows beyond {target / dbu:.1f} um of some type")
 print(f"SPARES {len(corners)} groups ({lattice} on the lattice, {added} added at gaps), "
       f"group {group_width / dbu:.3f} um x {group_rows} rows")
 for domain in DOMAIN_NETS:
