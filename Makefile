@@ -370,8 +370,10 @@ mutants:
 # =============================================================================
 # Two makes share the CI's jobs. The chain runs release 1.2's flow, spares
 # included, from synthesis through the legalized placement on its make's own
-# job, and then the early sign-off beside the flow checks and the spare figures,
-# which take the jobs that the other make frees. The function checks, the model
+# job, and then the early sign-off beside the flow checks, which take the jobs
+# that the other make frees. The spare figures are not run there, because the
+# clock controllers' spares stand where the tree stage will move the
+# controllers. The function checks, the model
 # tests, the unit benches, the simulations and the unit mutants run in the other
 # make at a lower priority, in that order, followed by release 1.1's checks on
 # its patched copy and the bad cases of the ECO scripts, the spare figures and
@@ -386,7 +388,7 @@ ci:
 	$(MAKE) -j$(CI_JOBS) ci-chain ci-checks
 
 ci-chain:
-	$(MAKE) --output-sync=target RELEASE=1.2 early ci-flow spares SPARES_DB=build/r12/3_ci.odb
+	$(MAKE) --output-sync=target RELEASE=1.2 early ci-flow
 
 ci-checks:
 	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \

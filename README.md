@@ -206,7 +206,7 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations; release 1.2's flow with its spares through legalized global placement with the constraint checks in every mode, floorplan check, spare figures, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check, the spare figures and the LEF pin check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations; release 1.2's flow with its spares through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check, the spare figures and the LEF pin check |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
