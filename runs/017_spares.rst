@@ -174,3 +174,7 @@ run on a rebuild.
   build whose spare stage differs from the release's, so a release run of a later
   build may need them recorded again.
 - The rebuild of release 1.1 from an empty folder is still to be shown (section 5).
+
+The picture ``017_first_build_spares.png`` (``scripts/spare_picture.py``) shows the
+first build's final database: cells grey, SRAMs dark grey, spare groups red, and
+blue where a group also holds an adc or ring flop.

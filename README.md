@@ -47,6 +47,31 @@ integration datasheet (`doc/integration.rst`).
 
 ## Status
 
+### Release 1.2 (not signed off)
+
+Release 1.2 places and routes release 1.1's function anew with spare cells in the base
+layers (design plan, section 7.3; flow, section 14), so that later fixes can be made in
+metal alone. `make signoff` now builds it in `build/r12`. It is not signed off, and
+release 1.1 remains the chip's release. Its first build (run 017, commit 1cdd3f1)
+passed every check of the sign-off command but the record, which had no figures yet
+(28 passed; ports, pins, pin order and outline unchanged from release 1.1), and every
+own check but the spare figures: one register stood 20.58 um from an ao22 spare, and
+the clock controllers' free-clock spares 76 um from their registers, against 20 um.
+The clean build of the fix (commit 68fbdc0) stopped in the global route repair on one
+M2 overflow (GRT-0116). The figures below come from the first build (run 017).
+
+| Target | Limit | Release 1.2, first build (run 017) | Release 1.0 | Source |
+|---|---|---|---|---|
+| Setup, hold, every mode at SS, TT and FF | 0 ps | 63 of 63 items pass; flow setup +16.1 ps (SS), hold +2.8 ps (FF) | +25.3 ps, +1.2 ps | sign-off slack, flow |
+| Hold at FF after the global route repair | 12 ps margin | -3.6 ps after setup repair, 12.0 ps after the added hold repair | 5.6 ps | flow |
+| Spares | 2 % of cell area, 20 um reach | 130 groups, 290.2 um2 (1.38 %); reach greatest 20.58 um (ao22), 95th percentile 13.74 um | none | `make RELEASE=1.2 spares` |
+| Scan chains | 16, within 5 % | 1,815 to 1,816 flops (0.06 %); shift simulation passes | 1,806 to 1,807 | `make fpcheck`, `make scan-sim` |
+| Skew and insertion (SS) | 80 ps, 420 ps | core 60.0 ps, 366.8 ps; adc 50.6 ps, 276.9 ps | core 53.6 ps, 366.3 ps; adc 29.1 ps, 269.9 ps | `make clock-figures` |
+| Utilization, SLVT share | 54 %, 32 % | 54.52 % start with the spares, 58.62 % placed; 3.52 % SLVT | 53.85 %, 57.84 %; 3.43 % | `make fpcheck`, `make figures` |
+| Power, IR drop | judged, 3 % | 111.06 mW at SS; IR passes | 110.15 mW; passes | sign-off power, ir |
+| Views, controller pulses, reset | pass | pass | pass | `make views-check`, `make occ-sdf`, `make eco-reset-sim` |
+| LEF pins against release 1.1 | equal | 155 pins equal | | `make RELEASE=1.2 lef-pins` |
+
 ### Release 1.1
 
 Release 1.1 adds the read-only status register `st_sync` at address 0x22 (the
@@ -240,9 +265,15 @@ pytest where they are missing.
 
 ## Open items
 
-The pending list of the sign-off command holds no row: release 1.1's goal on re-routed
-nets is met (53 of at most 80), and its ECO stages meet the 45-minute target (19.5
-minutes, run 016). The open items are:
+The pending list (`signoff/pending`) holds three rows of the project's own:
+`spares_reach` and `release_1_2_build` (release 1.2 is not signed off, two of its three
+attempts spent, run 017), and `release_1_1_rebuild` (the rebuild of release 1.1 beside
+release 1.2's build was killed for memory; release 1.0's stages through the global
+route repair rebuilt byte for byte at commit 68fbdc0, the later ones were not run).
+The other open items are:
+
+- The clock controllers' spares stand where the tree stage will move the controllers,
+  so the spare figures are judged only after the tree stage, and CI does not run them.
 
 - The timing ECO's repair branch (swaps, sizing, buffers, its route and settle) has
   not changed a block. Its trial in run 016, with extra uncertainty in a trial copy of
@@ -258,8 +289,9 @@ minutes, run 016). The open items are:
   over the ECO's window. Every other rule rests on sign-off's DRC, which judges a
   sample of the die's windows.
 - The global route repair's functional setup repair took hold at FF from 12.0 to
-  5.6 ps, under the stage's 12 ps margin; the routed block still met hold
-  (+1.2 ps at FF in OpenROAD), and sign-off passed it.
+  5.6 ps in release 1.0 (+1.2 ps at FF when routed). Release 1.2 repairs hold once more
+  behind it, which restored 12.0 ps in its first build, but in the clean build its
+  buffers left the M2 overflow that stopped the stage.
 - The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
