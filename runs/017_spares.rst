@@ -178,3 +178,11 @@ run on a rebuild.
 The picture ``017_first_build_spares.png`` (``scripts/spare_picture.py``) shows the
 first build's final database: cells grey, SRAMs dark grey, spare groups red, and
 blue where a group also holds an adc or ring flop.
+
+7. CI
+=====
+
+``.ci/run`` on a clean clone of commit 29fc255 with an empty HOME, at 4 threads, beside
+no build: exit 0 in 15.2 minutes (15:02 to 15:17). A run on commit 68fbdc0 had failed
+in the spare figures on the legalized database before the tree stage (the controllers'
+spares, section 3), which CI no longer runs.
