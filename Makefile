@@ -112,7 +112,9 @@ export SCAN_EN_FANOUT  := 24
 
 # ---- spares (release 1.2) ----------------------------------------------------
 # Groups on a diamond grid SPARE_PITCH um apart, closed until every place on
-# the rows lies within SPARE_REACH um, less SPARE_MARGIN_NM, of each type.
+# the rows lies within SPARE_REACH um, less SPARE_MARGIN_NM, of each type. The
+# spare stage moves the clock roots to their registers, and the tree stage
+# leaves them there (CTS_ROOTS_PLACED).
 ifeq ($(RELEASE),1.2)
 export SPARE_REACH     := 20
 export SPARE_PITCH     := 14
@@ -120,7 +122,7 @@ export SPARE_MARGIN_NM := 1000
 export SPARE_TIE       := TIELOx1_ASAP7_75t_R L
 export SPARE_FLOP      := SDFHx1_ASAP7_75t_R
 export SPARE_FREE_FLOP := DFFHQNx1_ASAP7_75t_R
-export SPARE_CONTROLLER_MARGIN := 10
+export CTS_ROOTS_PLACED := 1
 export SPARE_CELLS     := inv_a:INVx2_ASAP7_75t_L inv_b:INVx2_ASAP7_75t_L buf:BUFx4_ASAP7_75t_L \
                           nand2:NAND2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L aoi21:AOI21x1_ASAP7_75t_L \
                           oai21:OAI21x1_ASAP7_75t_L xor2:XOR2x2_ASAP7_75t_L ao22:AO22x1_ASAP7_75t_L
@@ -192,9 +194,13 @@ $(BUILD)/3_2_global.odb: $(BUILD)/3_1_scan.odb flow/place.tcl flow/load.tcl $(FL
 	@$(STAGE) 3_2_global $@ --in $(filter-out %.lib,$(STAGE_INPUTS)) --env PLACE_DENSITY PLACE_PAD DONT_USE \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/place.tcl
 
-$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_global.odb flow/spares.py FORCE
-	@$(STAGE) 3_2_spares $@ --in $(STAGE_INPUTS) --env SPARE_REACH SPARE_PITCH SPARE_MARGIN_NM SPARE_TIE SPARE_FLOP SPARE_FREE_FLOP SPARE_CONTROLLER_MARGIN SPARE_CELLS \
-	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -python -exit flow/spares.py
+# The stage ends with the spare figures on its legalized database, and fails
+# with them, so that a build stops where a register is out of reach.
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_global.odb flow/spares.py scripts/spare_figures.py FORCE
+	@$(STAGE) 3_2_spares $@ --in $(STAGE_INPUTS) --env SPARE_REACH SPARE_PITCH SPARE_MARGIN_NM SPARE_TIE SPARE_FLOP SPARE_FREE_FLOP SPARE_CELLS \
+	  -- sh -c 'env IN_DB=$< OUT_DB=$@.new $(OPENROAD) -python -exit flow/spares.py && \
+	    $(OPENROAD) -python -exit scripts/spare_figures.py $@.new --before-chains --json $(BUILD)/spares_placed.json && \
+	    mv $@.new $@'
 
 $(BUILD)/3_3_chains.odb: $(CHAINS_IN) flow/scan.py FORCE
 	@$(STAGE) 3_3_chains $@ --in $(STAGE_INPUTS) --env SCAN_CHAINS SCAN_DOMAINS SCAN_LOCKUP SCAN_OUT_BUFFER SCAN_BAND SCAN_EN_BUFFER SCAN_EN_FANOUT \
@@ -281,17 +287,23 @@ lef-pins-bad:
 lef-pins-case:
 	$(PYTHON) $(LEF_PINS_CASE)/make_moved.py
 
-# The gap case lacks its north-east group, so the registers in that corner
-# are out of reach. The full grid built beside it passes.
+# The gap case lacks its north-east group, so the registers in that corner,
+# and the clock controller's registers there, are out of reach. The full grid
+# built beside it passes. Both are judged as on the spare stage's database
+# (--before-chains) and as on the final one.
 SPARE_CASE := tests/cases/spares
+SPARE_GAP_REASONS := "farther than 20 um from any inv spare" "farther than 20 um from any ff_ring spare" \
+  "in x 38.3 to 46.3 um, y 22.3 to 30.4 um" "4 registers need a ff_core_clk spare and there is none"
 
 .PHONY: spares-bad spares-case
 
 spares-bad:
-	$(PYTHON) scripts/expect_failure.py "farther than 20 um from any inv spare" \
-	  "farther than 20 um from any ff_ring spare" "in x 38.3 to 46.3 um, y 22.3 to 30.4 um" -- \
+	$(PYTHON) scripts/expect_failure.py $(SPARE_GAP_REASONS) -- \
 	  $(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/gap.def
+	$(PYTHON) scripts/expect_failure.py $(SPARE_GAP_REASONS) -- \
+	  $(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/gap.def --before-chains
 	$(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/full.def
+	$(OPENROAD) -python -exit scripts/spare_figures.py --def $(SPARE_CASE)/full.def --before-chains
 
 spares-case:
 	$(OPENROAD) -python -exit $(SPARE_CASE)/make_gap.py
@@ -371,9 +383,9 @@ mutants:
 # Two makes share the CI's jobs. The chain runs release 1.2's flow, spares
 # included, from synthesis through the legalized placement on its make's own
 # job, and then the early sign-off beside the flow checks, which take the jobs
-# that the other make frees. The spare figures are not run there, because the
-# clock controllers' spares stand where the tree stage will move the
-# controllers. The function checks, the model
+# that the other make frees. The spare stage ends with the spare figures on
+# its legalized database, so a register out of reach stops the chain there.
+# The function checks, the model
 # tests, the unit benches, the simulations and the unit mutants run in the other
 # make at a lower priority, in that order, followed by release 1.1's checks on
 # its patched copy and the bad cases of the ECO scripts, the spare figures and

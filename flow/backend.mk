@@ -55,6 +55,10 @@ GLOBAL_PORT_MARGIN    := 30
 ROUTED_SETUP_MARGIN   := 0
 ROUTED_HOLD_MARGIN    := 0
 ROUTED_PORT_MARGIN    := 0
+# Release 1.2's global route repair lets its incremental route end with up to
+# this much overflow, summed over the global routing cells, for the detailed
+# router to clear (design plan, spare cells, the global route repair).
+GLOBAL_OVERFLOW_LIMIT := 8
 
 # ---- clock figures ----------------------------------------------------------
 CLOCKED       ?= $(BUILD)/4_cts.odb
@@ -81,7 +85,7 @@ layout-picture: $(BUILD)/6_final_units.png
 
 $(BUILD)/4_1_tree.odb: $(PLACED) flow/cts.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
 	@$(STAGE) 4_1_tree $@ --in $(filter-out %.lib,$^) --env DONT_USE CTS_LAYERS CTS_ROOT_BUFFER CTS_BUFFERS \
-	  CTS_GATE_CELL CTS_ROOT_SWITCH CTS_GATE_SINKS CTS_TRIM_SKEW \
+	  CTS_GATE_CELL CTS_ROOT_SWITCH CTS_GATE_SINKS CTS_TRIM_SKEW CTS_ROOTS_PLACED \
 	  -- env IN_DB=$< OUT_DB=$@ $(OPENROAD) -exit flow/cts.tcl
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_1_tree.odb flow/cts_repair.tcl flow/load.tcl $(FLOW_SDC_FILES) $(LIBS_SS) $(LIBS_FF)
@@ -121,7 +125,7 @@ eco_reports = status=0; pids=; \
 define eco_stage
 @ECO_PARASITICS=$(2) $(STAGE) $(1) $@ --in $(filter-out %.lib,$^) --env DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_HOLD_MARGIN \
   ECO_SLEW_MARGIN REPAIR_PASSES REPAIR_TNS REPAIR_ITERATIONS SIGNAL_LAYERS CTS_LAYERS ROUTE_ADJUSTMENT FILL_CELLS \
-  ECO_MODES ECO_PARASITICS ECO_HOLD_AFTER_SETUP \
+  ECO_MODES ECO_PARASITICS ECO_HOLD_AFTER_SETUP ECO_OVERFLOW_LIMIT \
   -- sh -c 'set -e; rm -rf $(3); mkdir -p $(3); \
     $(call eco_rcx,$(1),$(2),$(3),$<,input) \
     $(call eco_reports,$(1),$(2),$(3),$<,input) \
@@ -153,6 +157,7 @@ $(BUILD)/5_1_repair.odb: export ECO_HOLD_MARGIN  := $(GLOBAL_HOLD_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_PORT_HOLD_MARGIN := $(GLOBAL_PORT_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_SLEW_MARGIN := $(GLOBAL_SLEW_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_HOLD_AFTER_SETUP := $(if $(filter 1.2,$(RELEASE)),1)
+$(BUILD)/5_1_repair.odb: export ECO_OVERFLOW_LIMIT := $(if $(filter 1.2,$(RELEASE)),$(GLOBAL_OVERFLOW_LIMIT))
 $(BUILD)/5_1_repair.odb: $(BUILD)/5_1_grt.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,5_1_repair,global,$(BUILD)/grt_repair)
 

@@ -80,9 +80,13 @@ proc move_root {prefix net_name} {
     [expr {$sink_x / $units}] [expr {$sink_y / $units}] [llength $sinks]]
 }
 
-move_root u_core_ctrl clk_core
-move_root u_adc_ctrl  clk_adc
-move_root u_ring_mux  clk_ring
+# Release 1.2's spare stage moves the roots the same way before it places the
+# controllers' spares, and sets CTS_ROOTS_PLACED, so that they stay there.
+if {![info exists ::env(CTS_ROOTS_PLACED)] || $::env(CTS_ROOTS_PLACED) eq ""} {
+  move_root u_core_ctrl clk_core
+  move_root u_adc_ctrl  clk_adc
+  move_root u_ring_mux  clk_ring
+}
 
 # -----------------------------------------------------------------------------
 # Clock gate and switch cells

@@ -237,6 +237,59 @@ proc restore_routing {block} {
   write_db $::env(OUT_DB)
 }
 
+# The incremental global route's end. Where ECO_OVERFLOW_LIMIT is set (release
+# 1.2's global route repair), the route may end with a small overflow for the
+# detailed router to clear (design plan, section on the global route repair):
+# the overflow is summed over the signal layers' global routing cells from the
+# grid that the router leaves in the database, each overflowing cell is listed
+# with its layer and box beside the output database, and more than the limit
+# fails.
+proc end_incremental_route {} {
+  if {![info exists ::env(ECO_OVERFLOW_LIMIT)] || $::env(ECO_OVERFLOW_LIMIT) eq ""} {
+    global_route -end_incremental -verbose
+    return
+  }
+  global_route -end_incremental -verbose -allow_congestion
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { error "ECO overflow: the block has no global routing grid" }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if {![llength $xs] || ![llength $ys]} { error "ECO overflow: the global routing grid is empty" }
+  set die [$block getDieArea]
+  lappend xs [$die xMax]
+  lappend ys [$die yMax]
+  set units [$block getDbUnitsPerMicron]
+  lassign [split $::env(SIGNAL_LAYERS) -] first_name last_name
+  set first [[$tech findLayer $first_name] getRoutingLevel]
+  set last  [[$tech findLayer $last_name] getRoutingLevel]
+  set total 0
+  set lines {}
+  for {set level $first} {$level <= $last} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set over [expr {int([$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j])}]
+        if {$over <= 0} continue
+        incr total $over
+        lappend lines [format "%s %.3f %.3f %.3f %.3f %d" [$layer getName] \
+          [expr {[lindex $xs $i] / double($units)}] [expr {[lindex $ys $j] / double($units)}] \
+          [expr {[lindex $xs [expr {$i + 1}]] / double($units)}] [expr {[lindex $ys [expr {$j + 1}]] / double($units)}] $over]
+      }
+    }
+  }
+  set handle [open [file rootname $::env(OUT_DB)]_overflow.txt w]
+  puts $handle "# layer x0 y0 x1 y1 (um) overflow, one global routing cell a line"
+  foreach line $lines { puts $handle $line }
+  close $handle
+  puts "ECO overflow: $total in [llength $lines] global routing cells, limit $::env(ECO_OVERFLOW_LIMIT)"
+  foreach line $lines { puts "ECO overflow cell: $line" }
+  if {$total > $::env(ECO_OVERFLOW_LIMIT)} {
+    error "ECO overflow $total above the limit of $::env(ECO_OVERFLOW_LIMIT)"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Steps
 # -----------------------------------------------------------------------------
@@ -366,7 +419,7 @@ switch $step {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
     global_connect
-    if {$::env(ECO_PARASITICS) eq "global"} { global_route -end_incremental -verbose }
+    if {$::env(ECO_PARASITICS) eq "global"} { end_incremental_route }
 
     # ---- nets whose pins changed or moved lose their wires ---------------------
     set changed {}

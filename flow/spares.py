@@ -34,6 +34,64 @@ def fail(message):
     sys.exit(1)
 
 
+# -----------------------------------------------------------------------------
+# Clock roots at their register centroids
+# -----------------------------------------------------------------------------
+# The tree stage would move each clock root's cells as a group by the offset
+# between their centroid and that of the registers they clock. Here they take
+# that place before the spares, and the tree stage leaves them there
+# (CTS_ROOTS_PLACED), so that the controllers' spares are placed beside their
+# registers where those stay. The sinks are found through the clock gates, as
+# the tree stage finds them.
+ROOTS = (("u_core_ctrl.", "clk_core"), ("u_adc_ctrl.", "clk_adc"), ("u_ring_mux.", "clk_ring"))
+
+
+def clock_sinks(net):
+    sinks, nets, seen = [], [net], set()
+    while nets:
+        current = nets.pop(0)
+        if current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().getName().startswith("ICG"):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        nets.append(output.getNet())
+            else:
+                sinks.append(inst)
+    return sinks
+
+
+def centre_of(insts):
+    boxes = [inst.getBBox() for inst in insts]
+    return (sum((b.xMin() + b.xMax()) / 2.0 for b in boxes) / len(boxes),
+            sum((b.yMin() + b.yMax()) / 2.0 for b in boxes) / len(boxes))
+
+
+for prefix, net_name in ROOTS:
+    net = block.findNet(net_name)
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefix)]
+    if net is None or not cells:
+        fail(f"no clock root {prefix} on {net_name}")
+    sinks = clock_sinks(net)
+    if not sinks:
+        fail(f"no registers on {net_name}")
+    sink_x, sink_y = centre_of(sinks)
+    root_x = sum(inst.getLocation()[0] for inst in cells) / len(cells)
+    root_y = sum(inst.getLocation()[1] for inst in cells) / len(cells)
+    dx, dy = round(sink_x - root_x), round(sink_y - root_y)
+    for inst in cells:
+        x, y = inst.getLocation()
+        inst.setLocation(x + dx, y + dy)
+        inst.setPlacementStatus("PLACED")
+    print(f"SPARES root {prefix[:-1]:12s} {len(cells):3d} cells moved by ({dx / dbu:.1f}, {dy / dbu:.1f}) um "
+          f"to ({sink_x / dbu:.1f}, {sink_y / dbu:.1f}) um, {len(sinks)} registers")
+
+
 def master(name):
     found = db.findMaster(name)
     if found is None:
@@ -101,8 +159,13 @@ for kind, _ in KINDS:
 # -----------------------------------------------------------------------------
 # Free space
 # -----------------------------------------------------------------------------
-# Rows by height, each a list of segments. Taps, SRAMs, the pin channels'
-# blockages and the M5 straps (over the rails' via stacks) are kept clear.
+# Rows by height, each a list of segments. Taps, SRAMs and the M5 straps (over
+# the rails' via stacks) are kept clear. The SRAMs' pin channels keep their
+# rows under soft blockages, which hold global placement off but not
+# legalization and repair, so registers end up there. The lattice keeps clear
+# of the channels, which are the hold buffers' room; a group that closes a gap
+# may stand in a channel's rows. The rows under the SRAMs' halos are cut, so a
+# group there stays a halo's width from the SRAM's pins.
 rows_at = {}
 for row in row_list:
     x0, y0 = row.getOrigin()
@@ -110,12 +173,13 @@ for row in row_list:
 row_ys = sorted(rows_at)
 
 obstacles = {}
+channels = {}
 
 
-def add_obstacle(x0, y0, x1, y1):
+def add_obstacle(x0, y0, x1, y1, into=obstacles):
     for y in row_ys:
         if y < y1 and y + row_height > y0:
-            obstacles.setdefault(y, []).append((x0, x1))
+            into.setdefault(y, []).append((x0, x1))
 
 
 for inst in block.getInsts():
@@ -124,7 +188,7 @@ for inst in block.getInsts():
         add_obstacle(box.xMin(), box.yMin(), box.xMax(), box.yMax())
 for blockage in block.getBlockages():
     box = blockage.getBBox()
-    add_obstacle(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    add_obstacle(box.xMin(), box.yMin(), box.xMax(), box.yMax(), channels if blockage.isSoft() else obstacles)
 strap_clearance = site_width
 for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
@@ -135,22 +199,24 @@ for net_name in ("VDD", "VSS"):
             add_obstacle(box.xMin() - strap_clearance, box.yMin(), box.xMax() + strap_clearance, box.yMax())
 
 
-def row_free(y, x0, x1):
+def row_free(y, x0, x1, in_channels):
     if y not in rows_at:
         return False
     if not any(a <= x0 and x1 <= b for a, b, _ in rows_at[y]):
         return False
+    if not in_channels and any(a < x1 and x0 < b for a, b in channels.get(y, ())):
+        return False
     return not any(a < x1 and x0 < b for a, b in obstacles.get(y, ()))
 
 
-def group_fits(x, row_index, rows_needed):
+def group_fits(x, row_index, rows_needed, in_channels):
     if row_index < 0 or row_index + rows_needed > len(row_ys):
         return False
     for level in range(rows_needed):
         y = row_ys[row_index + level]
         if y != row_ys[row_index] + level * row_height:
             return False
-        if not row_free(y, x, x + group_width):
+        if not row_free(y, x, x + group_width, in_channels):
             return False
     return True
 
@@ -162,13 +228,13 @@ SEARCH = sorted(((d_col, d_row) for d_row in range(-24, 25) for d_col in range(-
                 key=lambda d: abs(d[0]) * site_width + abs(d[1]) * row_height)
 
 
-def snap(x, y):
+def snap(x, y, in_channels):
     """Nearest legal corner to (x, y), searched outwards in Manhattan order."""
     column = round((x - core.xMin()) / site_width)
     base_row = min(range(len(row_ys)), key=lambda i: abs(row_ys[i] - y))
     for d_col, d_row in SEARCH:
         cx = core.xMin() + (column + d_col) * site_width
-        if group_fits(cx, base_row + d_row, group_rows):
+        if group_fits(cx, base_row + d_row, group_rows, in_channels):
             return (cx, base_row + d_row)
     return None
 
@@ -184,8 +250,8 @@ corners = []
 taken = set()
 
 
-def place_group(x, y):
-    spot = snap(x, y)
+def place_group(x, y, in_channels=False):
+    spot = snap(x, y, in_channels)
     if spot is None or spot in taken:
         return False
     taken.add(spot)
@@ -258,9 +324,8 @@ def uncovered(points):
     return sorted(gaps)
 
 
-# A place that a new group does not cover, such as the far side of an SRAM's
-# pin channel, is counted and left to the spare figures, which judge the
-# registers where they end up.
+# A place that no new group covers is counted. The spare figures, run on this
+# stage's database, judge the registers where legalization leaves them.
 added = 0
 unreached = []
 gaps = uncovered(samples)
@@ -268,12 +333,72 @@ while gaps:
     x, y = gaps[0]
     if added >= 400:
         fail(f"grid not closed after {added} added groups")
-    if place_group(x, y):
+    if place_group(x, y, in_channels=True):
         added += 1
     gaps = uncovered(gaps)
     if gaps and gaps[0] == (x, y):
         unreached.append(gaps.pop(0))
 corners.sort(key=lambda c: (c[0], row_ys[c[1]]))
+
+
+# -----------------------------------------------------------------------------
+# Cells
+# -----------------------------------------------------------------------------
+# Every group first gets a flop of every domain, so that the registers can be
+# judged where legalization leaves them; the flops that no register needs are
+# removed again before the dont_touch flags are set.
+scan_en = block.findNet("scan_en")
+if scan_en is None:
+    fail("no scan_en net")
+clock_nets = {domain: block.findNet(name) for domain, name in DOMAIN_NETS.items()}
+for domain, net in clock_nets.items():
+    if net is None:
+        fail(f"no clock net {DOMAIN_NETS[domain]}")
+
+
+def create(kind_name, cell_master, x, y, orient):
+    inst = odb.dbInst_create(block, cell_master, kind_name)
+    if inst is None:
+        fail(f"cannot create {kind_name}")
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    return inst
+
+
+kept = []
+flop_cells = {}
+for number, (cx, ri) in enumerate(corners):
+    for level, cells in enumerate(layout):
+        y = row_ys[ri + level]
+        orient = [o for a, b, o in rows_at[y] if a <= cx < b][0]
+        for kind, pin, offset in cells:
+            domain = kind[3:] if kind.startswith("ff_") else None
+            name = f"spare_{number:03d}_{kind}"
+            if pin is None:
+                cell = create(name, kind_master[kind], cx + offset, y, orient)
+                if domain:
+                    cell.findITerm("CLK").connect(clock_nets[domain])
+                    if domain in SCANNED:
+                        cell.findITerm("SE").connect(scan_en)
+                    flop_cells[(number, domain)] = [cell]
+                else:
+                    kept.append(cell)
+            else:
+                tie = create(f"{name}_tie_{pin}", tie_master, cx + offset, y, orient)
+                net = odb.dbNet_create(block, f"{name}_{pin}")
+                tie.findITerm(tie_pin).connect(net)
+                block.findInst(name).findITerm(pin).connect(net)
+                if domain:
+                    flop_cells[(number, domain)] += [tie, net]
+                else:
+                    kept += [tie, net]
+
+# A dont_touch cell takes no new connection, so the supplies come first. The
+# spares are fixed, so legalization moves the block's cells around them.
+design.evalTclString("global_connect")
+design.evalTclString("detailed_placement")
+design.evalTclString("check_placement")
 
 
 # -----------------------------------------------------------------------------
@@ -303,112 +428,56 @@ def trace_domain(net):
     return None
 
 
+def d_pin(inst):
+    box = inst.findITerm("D").getBBox()
+    return (box.xCenter(), box.yCenter())
+
+
 registers = {domain: [] for domain in DOMAIN_NETS}
 for inst in block.getInsts():
-    name = inst.getMaster().getName()
-    if not name.startswith(("DFF", "SDF")):
+    if inst.getName().startswith("spare_") or not inst.getMaster().getName().startswith(("DFF", "SDF")):
         continue
     clock = inst.findITerm("CLK")
     domain = trace_domain(clock.getNet()) if clock else None
-    if domain:
-        registers[domain].append(inst.getLocation())
+    if domain and inst.findITerm("D") is not None:
+        registers[domain].append(d_pin(inst))
 
-# The tree stage moves each clock controller by the offset between its cells'
-# centroid and that of its domain's registers, so its registers are judged
-# where they will stand, and with a wider reach for that estimate.
-CONTROLLERS = {"core_clk": ("u_core_ctrl.", "core"), "adc_clk": ("u_adc_ctrl.", "adc")}
-for domain, (prefix, served) in CONTROLLERS.items():
-    cells = [inst.getLocation() for inst in block.getInsts() if inst.getName().startswith(prefix)]
-    if not cells or not registers[served] or not registers[domain]:
-        continue
-    dx = sum(p[0] for p in registers[served]) / len(registers[served]) - sum(p[0] for p in cells) / len(cells)
-    dy = sum(p[1] for p in registers[served]) / len(registers[served]) - sum(p[1] for p in cells) / len(cells)
-    registers[domain] = [(int(p[0] + dx), int(p[1] + dy)) for p in registers[domain]]
-    print(f"SPARES {domain} registers expected after the tree stage near "
-          f"({registers[domain][0][0] / dbu:.1f}, {registers[domain][0][1] / dbu:.1f}) um")
-controller_margin = int(float(os.environ["SPARE_CONTROLLER_MARGIN"]) * dbu)
-
-# A group holds a flop of every domain with a register within reach of it.
-# A register that no group reaches, which global placement can leave on an
-# SRAM, gives the nearest group a flop too.
+# A group keeps the flop of every domain with a register within reach of it.
+# A register that no kept flop reaches gives the nearest group's flop back.
 flops = {domain: set() for domain in DOMAIN_NETS}
 beyond = {domain: 0 for domain in DOMAIN_NETS}
 for domain in DOMAIN_NETS:
     if not registers[domain]:
         continue
-    kind = f"ff_{domain}"
-    slots = positions([kind], corners)
+    slots = {number: d_pin(flop_cells[(number, domain)][0]) for number in range(len(corners))}
     index = Buckets(registers[domain], 20 * dbu)
-    reach = target + (controller_margin if domain in CONTROLLERS else 0)
-    for number, (x, y) in enumerate(slots):
-        distance = index.nearest(x, y, reach)
-        if distance is not None and distance <= reach:
+    for number, (x, y) in slots.items():
+        distance = index.nearest(x, y, target)
+        if distance is not None and distance <= target:
             flops[domain].add(number)
-    chosen = Buckets(positions([kind], [corners[i] for i in flops[domain]]), 20 * dbu)
+    chosen = Buckets([slots[number] for number in flops[domain]], 20 * dbu)
     for x, y in registers[domain]:
         distance = chosen.nearest(x, y, target)
         if distance is None or distance > target:
             beyond[domain] += 1
-            flops[domain].add(min(range(len(corners)),
-                                  key=lambda i: abs(corners[i][0] - x) + abs(row_ys[corners[i][1]] - y)))
-
-# -----------------------------------------------------------------------------
-# Cells
-# -----------------------------------------------------------------------------
-scan_en = block.findNet("scan_en")
-if scan_en is None:
-    fail("no scan_en net")
-clock_nets = {domain: block.findNet(name) for domain, name in DOMAIN_NETS.items()}
-for domain, net in clock_nets.items():
-    if net is None:
-        fail(f"no clock net {DOMAIN_NETS[domain]}")
-
-
-kept = []
-
-
-def create(kind_name, cell_master, x, y, orient, keep):
-    inst = odb.dbInst_create(block, cell_master, kind_name)
-    if inst is None:
-        fail(f"cannot create {kind_name}")
-    inst.setOrient(orient)
-    inst.setLocation(x, y)
-    inst.setPlacementStatus("FIRM")
-    if keep:
-        kept.append(inst)
-    return inst
-
+            flops[domain].add(min(slots, key=lambda n: abs(slots[n][0] - x) + abs(slots[n][1] - y)))
 
 counts = {}
 area = 0
-for number, (cx, ri) in enumerate(corners):
-    for level, cells in enumerate(layout):
-        y = row_ys[ri + level]
-        orient = [o for a, b, o in rows_at[y] if a <= cx < b][0]
-        for kind, pin, offset in cells:
-            domain = kind[3:] if kind.startswith("ff_") else None
-            if domain and number not in flops[domain]:
-                continue
-            name = f"spare_{number:03d}_{kind}"
-            if pin is None:
-                cell = create(name, kind_master[kind], cx + offset, y, orient, domain is None)
-                if domain:
-                    cell.findITerm("CLK").connect(clock_nets[domain])
-                if domain in SCANNED:
-                    cell.findITerm("SE").connect(scan_en)
-                counts[kind_master[kind].getName()] = counts.get(kind_master[kind].getName(), 0) + 1
-                area += kind_master[kind].getWidth() * kind_master[kind].getHeight()
-            else:
-                tie = create(f"{name}_tie_{pin}", tie_master, cx + offset, y, orient, True)
-                net = odb.dbNet_create(block, f"{name}_{pin}")
-                kept.append(net)
-                tie.findITerm(tie_pin).connect(net)
-                block.findInst(name).findITerm(pin).connect(net)
-                counts[tie_master.getName()] = counts.get(tie_master.getName(), 0) + 1
-                area += tie_master.getWidth() * tie_master.getHeight()
-
-# A dont_touch cell takes no new connection, so the supplies come first.
-design.evalTclString("global_connect")
+for (number, domain), items in flop_cells.items():
+    if number in flops[domain]:
+        kept += items[1:]
+        continue
+    for item in items:
+        if isinstance(item, odb.dbNet):
+            odb.dbNet_destroy(item)
+        else:
+            odb.dbInst_destroy(item)
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_"):
+        name = inst.getMaster().getName()
+        counts[name] = counts.get(name, 0) + 1
+        area += inst.getMaster().getWidth() * inst.getMaster().getHeight()
 for item in kept:
     item.setDoNotTouch(True)
 

@@ -52,7 +52,8 @@ def main(argv):
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
-            if line.startswith(("FLOORPLAN", "SCAN", "REPAIR", "CHECK", "DRC markers", "ERROR", "[ERROR")):
+            if line.startswith(("FLOORPLAN", "SCAN", "REPAIR", "CHECK", "DRC markers", "ERROR", "[ERROR",
+                                "SPARES PASS", "SPARES FAIL", "SPARES reach", "ECO overflow")):
                 sys.stdout.write(f"  {line}")
         status = process.wait()
     minutes = (time.time() - start) / 60

@@ -68,6 +68,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("database", nargs="?", help="placed database")
 parser.add_argument("--def", dest="def_file", help="placed DEF, read with the kit's LEFs")
 parser.add_argument("--json", help="write the figures to this file")
+parser.add_argument("--before-chains", action="store_true",
+                    help="the spare stage's database: the scan chains are not stitched yet")
 args = parser.parse_args()
 if not args.database and not args.def_file:
     parser.error("give a database or --def")
@@ -100,6 +102,8 @@ figures = {}
 check_dont_touch = not args.def_file
 if not check_dont_touch:
     print("SPARES dont_touch not checked: a DEF does not carry it")
+if args.before_chains:
+    print("SPARES scan-in and scan-out pins of the spare flops not checked: the chains are stitched after this stage")
 
 
 def problem(group, text):
@@ -365,6 +369,8 @@ for name, (group, kind, inst) in sorted(spares.items()):
         continue
     if not reaches_scan_enable(input_net(inst, "SE")):
         problem("integrity", f"{name}/SE is not on the {SCAN_ENABLE} tree")
+    if args.before_chains:
+        continue
     scan_in = input_net(inst, "SI")
     if scan_in is None or not (drivers(scan_in) or scan_in.getBTermCount()):
         problem("integrity", f"{name}/SI is not driven")
@@ -491,6 +497,42 @@ if spares and places:
                     f"in x {min(across):.1f} to {max(across):.1f} um, y {min(up):.1f} to {max(up):.1f} um; "
                     f"worst {worst} at {greatest:.2f} um, D pin at "
                     f"({places[worst][0]:.1f}, {places[worst][1]:.1f})")
+
+# -----------------------------------------------------------------------------
+# Pin channels
+# -----------------------------------------------------------------------------
+# Each SRAM's pin channel is a soft blockage beside the SRAM. For each, the
+# register in it farthest from the spares (the greatest of its distances to
+# the types that reach it) and its distance to each type.
+figures["channels"] = {}
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+print(f"SPARES pin channels {len(soft)}")
+if spares and places:
+    indexes = {reach_type: Buckets(points, REACH_LIMIT_UM) for reach_type, points in targets.items() if points}
+    for box in soft:
+        x0, y0, x1, y1 = box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu
+        owner = [m.getName() for m in macros
+                 if m.getBBox().xMin() <= box.xMax() and box.xMin() <= m.getBBox().xMax()
+                 and m.getBBox().yMin() <= box.yMax() and box.yMin() <= m.getBBox().yMax()]
+        label = "/".join(sorted(owner)) or f"({x0:.1f}, {y0:.1f})"
+        inside = [name for name, (x, y) in places.items() if x0 <= x <= x1 and y0 <= y <= y1]
+        if not inside:
+            print(f"SPARES channel {label}: no register")
+            figures["channels"][label] = {"registers": 0}
+            continue
+        worst = None
+        for name in inside:
+            kinds = list(REACH_TYPES) + [f"ff_{domain_of[name]}"]
+            distances = {kind: indexes[kind].nearest(*places[name])[0] for kind in kinds if kind in indexes}
+            far = max(distances.values())
+            if worst is None or far > worst[0]:
+                worst = (far, name, distances)
+        far, name, distances = worst
+        print(f"SPARES channel {label}: {len(inside)} registers, farthest {name} at {far:.2f} um: "
+              + ", ".join(f"{kind} {distance:.2f}" for kind, distance in distances.items()))
+        figures["channels"][label] = {"registers": len(inside), "farthest": name, "greatest_um": round(far, 3),
+                                      "by_type_um": {kind: round(d, 3) for kind, d in distances.items()}}
 
 # -----------------------------------------------------------------------------
 # Verdict

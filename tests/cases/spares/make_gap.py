@@ -27,11 +27,13 @@ COMBINATIONAL = [
     ("ao22",  "AO22x1_ASAP7_75t_L"),
 ]
 SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
+FREE_FLOP  = "DFFHQNx1_ASAP7_75t_R"
+CONTROLLER = 4
 TIE        = "TIELOx1_ASAP7_75t_R"
 CLOCK_BUF  = "BUFx4_ASAP7_75t_R"
 GATE       = "ICGx2_ASAP7_75t_R"
 FILL_CELL  = "BUFx24_ASAP7_75t_R"
-TEMPLATE   = [["inv_a", "inv_b", "buf", "nand2"], ["nor2", "aoi21"], ["oai21", "xor2"],
+TEMPLATE   = [["inv_a", "inv_b", "buf", "nand2"], ["nor2", "aoi21", "ff_core_clk"], ["oai21", "xor2"],
               ["ao22", "ff_core"], ["ff_adc", "ff_ring"]]
 
 
@@ -112,6 +114,12 @@ def build(name, missing):
     register = place("u_test.mode_reg", "DFFHQNx1_ASAP7_75t_R", *on_grid(26.0, 12.0))
     register.findITerm("CLK").connect(net("scan_clk"))
 
+    # A clock controller's registers on the free port clock, in the north-east
+    # corner, where the gap case lacks its group and so the controller's spare
+    for index in range(CONTROLLER):
+        register = place(f"u_core_ctrl.state_reg_{index}", FREE_FLOP, *on_grid(38.0 + 2.0 * index, 27.3))
+        register.findITerm("CLK").connect(net("core_clk"))
+
     # Spare groups, numbered west to east, then south to north
     chain = net("scan_in")
     number = 0
@@ -121,7 +129,8 @@ def build(name, missing):
             if (column, row) == missing:
                 continue
             corner_x, corner_y = on_grid(PITCH * (column + 0.5) - 2.0, PITCH * (row + 0.5) - 0.54)
-            flops = ["ff_core"] + (["ff_adc"] if column == 0 else []) + (["ff_ring"] if column == COLUMNS - 1 else [])
+            flops = ["ff_core"] + (["ff_adc"] if column == 0 else []) + (["ff_ring"] if column == COLUMNS - 1 else []) \
+                + (["ff_core_clk"] if (column, row) == MISSING else [])
             for level, kinds in enumerate(TEMPLATE):
                 x = corner_x
                 y = corner_y + level * row_height
@@ -129,11 +138,14 @@ def build(name, missing):
                     if kind.startswith("ff_") and kind not in flops:
                         continue
                     spare_name = f"spare_{number:03d}_{kind}"
-                    master = dict(COMBINATIONAL).get(kind, SPARE_FLOP)
+                    master = dict(COMBINATIONAL).get(kind, FREE_FLOP if kind == "ff_core_clk" else SPARE_FLOP)
                     spare = place(spare_name, master, x, y)
                     spare.setPlacementStatus("FIRM")
                     x += spare.getMaster().getWidth()
-                    if kind.startswith("ff_"):
+                    if kind == "ff_core_clk":
+                        spare.findITerm("CLK").connect(net("core_clk"))
+                        pins = ["D"]
+                    elif kind.startswith("ff_"):
                         domain = kind[3:]
                         clock = f"clk_{domain}"
                         if domain == "core":
@@ -189,7 +201,7 @@ def build(name, missing):
         header += f"# no group at ({PITCH * (missing[0] + 0.5):g}, {PITCH * (missing[1] + 0.5):g}) um\n"
     with open(target, "w") as handle:
         handle.write(header + text)
-    print(f"CASE wrote {target}: {count + 1} registers, {number} groups, {index} logic cells")
+    print(f"CASE wrote {target}: {count + 1 + CONTROLLER} registers, {number} groups, {index} logic cells")
 
 
 build("gap", MISSING)
