@@ -355,24 +355,67 @@ changes neither its clock nor its chain, and the 16 chains stay balanced. The
 last register of each domain in chain order drives the link to the next domain's
 lockup latch, which design-rule repair buffers and upsizes. A spare flop there
 was upsized in a trial and overlapped its tie, so the chain stage
-(``SCAN_SPARES``) puts a domain's last register behind its spare flops. A group
-has a flop of a domain where a register of that domain lies within 19 um of the
-flop's place after global placement, and the controllers' flops are clocked from
-``core_clk`` or ``adc_clk`` directly.
+(``SCAN_SPARES``) puts a domain's last register behind its spare flops. The
+controllers' flops are clocked from ``core_clk`` or ``adc_clk`` directly.
 
 The groups are placed by the stage ``3_2_spares``, between global placement and
-the chains, since only then are the domains' registers in place. The stage starts
-from a diamond lattice with a pitch of 14 um: rows 14 um apart, points 28 um apart
-in a row, every other row shifted by 14 um, so every place lies within 14 um, in x
-plus y, of a lattice point. A group is 3.024 um wide and five rows high, and its
-cells lie within 3 um of its corner. Each point is moved to the nearest place
-where the whole group stands on rows, clear of the SRAMs and their halos, the pin
-channels' blockages, the tap cells, and the M5 straps with a site on either side,
-under which the rails' via stacks lie. The stage then adds a group at every place
-on the rows that is farther than 19 um from a spare of some type, which keeps 1 um
-of the 20 um reach for pin offsets. On release 1.0's global placement this gave
-130 groups (126 on the lattice) and 291.5 um2, about 1.4 % of the cell area
-against the budget of 2 %.
+the chains, since only then are the domains' registers in place. The stage works
+in four steps.
+
+1. *Clock roots.* The tree stage of releases 1.0 and 1.1 moves each clock root
+   (``u_core_ctrl``, ``u_adc_ctrl``, ``u_ring_mux``) as a group by the offset
+   between its cells' centroid and that of the registers that it clocks. The
+   controllers' own registers move with them, and in the first build of release
+   1.2 (run 017) that left the core_clk controller's spare flops 76 um from its
+   registers. The spare stage therefore makes that move itself, with the same
+   rule, and the tree stage leaves the roots where they are
+   (``CTS_ROOTS_PLACED``), so the controllers have their final place before
+   their spares are placed. Later legalization moves a cell by at most a few
+   sites.
+2. *Lattice.* A diamond lattice with a pitch of 14 um: rows 14 um apart, points
+   28 um apart in a row, every other row shifted by 14 um, so every place lies
+   within 14 um, in x plus y, of a lattice point. A group is 3.078 um wide and
+   five rows high, and its cells lie within 3 um of its corner. Each point is
+   moved to the nearest place where the whole group stands on rows, clear of the
+   SRAMs and their halos, the SRAMs' pin channels, the tap cells, the M5 straps
+   with a site on either side (under which the rails' via stacks lie), and the
+   groups placed before it.
+3. *Gaps.* A group is added at every place on the rows, the pin channels'
+   rows included, that is farther than 19 um from a spare of some type, which
+   keeps 1 um of the 20 um reach for pin offsets.
+4. *Legalization and check.* Every group first gets a flop of every domain. The
+   block is legalized around the fixed groups, and a group keeps the flop of a
+   domain where a register of that domain lies within 19 um of it, or where that
+   flop is the nearest to a register that no kept flop reaches. The stage ends
+   with the spare figures below on its own database, chains aside, and fails,
+   stopping the build, when any register is farther than 20 um from a spare of
+   any type or from a spare flop of its domain, or when the spares take more
+   than 2 % of the cell area.
+
+*Pin channels.* Each SRAM's pin channel, 6 um wide on its pin edge, keeps its
+rows under a soft blockage so that global placement leaves it to the hold
+buffers of the SRAM's inputs. Legalization and repair still put registers
+there: in run 017's first build a register in a channel stood 20.58 um from the
+nearest ao22. The channel between ``blk_buf1`` and ``resp_acc`` is a slot
+between two SRAMs on the south edge, open at its north end only, so no group
+outside it reaches its closed end. Two answers were weighed: spares in the
+channels' rows, or no registers in the channels. Keeping registers out would
+need a hard blockage, which also keeps out the hold and repair buffers that the
+channel is for, and would change the floorplan that releases 1.0 and 1.1 share.
+So a group that closes a gap may stand in a channel's rows, while the lattice
+keeps clear of them to leave the buffers their room. The rows under the SRAMs'
+halos (1.08 um) are cut, so a group keeps at least that distance from the SRAM
+pins on M4, whose access is from above the cells' M1 and M2; a group uses no more
+of a channel than a register there would. The spare figures give, for each
+channel, its registers, the one farthest from the spares and that register's
+distance to each type.
+
+On run 017's global placement, the stage of commit 5b69eba gave 138 groups
+(126 on the lattice, 12 at gaps, some in the channels), no place on the rows
+beyond 19 um, 306.8 um2 or 1.60 % of the cell area at that stage, and a
+greatest distance from any register of 16.90 um (95th percentile 13.8 um) over
+every type, 14.42 um for the core_clk controller's flops and 16.85 um in the
+worst channel (``corr_dly``).
 
 The combinational spares, their ties and the tie nets are dont_touch, so that tie,
 design-rule and timing repair leave them as placed. The flops are not, because a
@@ -381,16 +424,35 @@ clock. Their scan output may get hold buffers in the shift mode like any chain
 link, and nothing else may change them. A metal-only fix must therefore first
 clear dont_touch on the spare that it uses, on that spare's tie nets and on the
 ties that it takes off, since OpenROAD stops on a connection to a dont_touch cell
-or net (ODB-0369 to ODB-0372). The spares that it leaves keep the flag. The global route repair of release 1.2
-also repairs hold once more behind the setup repair's threshold voltage swaps,
-which took release 1.0's hold margin at FF from 12.0 to 5.6 ps.
+or net (ODB-0369 to ODB-0372). The spares that it leaves keep the flag.
+
+*The global route repair.* The global route repair of release 1.2 also repairs
+hold once more behind the setup repair's threshold voltage swaps, which took
+release 1.0's hold margin at FF from 12.0 to 5.6 ps, and the first build's from
+11.6 to -3.6 ps. In the clean build of commit 68fbdc0 (run 017) the buffers of
+that repair left one M2 edge overflowing by one track, and the incremental
+global route stops on any overflow (GRT-0116) although the detailed router
+can take a few more tracks than it counts: the global router counts only 35 %
+of M2's tracks (``ROUTE_ADJUSTMENT``) and leaves the rest to the detailed
+router. In
+release 1.2 that route may therefore end with overflow
+(``GLOBAL_OVERFLOW_LIMIT``): the stage sums the overflow over the signal layers'
+global routing cells from the grid that the router leaves in the database,
+lists each overflowing cell with its layer and box (``grt_repair/MODE_overflow.txt``
+and the stage log), and fails above **8**: eight tracks over, each within the 65 % of the
+tracks that the global router leaves uncounted. The run record gives the
+detailed router's markers at those cells, and the routing check allows none
+anywhere.
 
 ``make spares`` (``scripts/spare_figures.py``) reports the spares by master and
 area from the final database, the greatest and 95th-percentile distance from
 every register to the nearest spare of each type and to a spare flop of its own
-domain, and checks the ties, clocks and chains of the spares. It fails above 2 %
-of the cell area or 20 um, and ``make spares-bad`` shows it failing on a grid
-with a gap.
+domain, the pin channels' farthest registers, and checks the ties, clocks and
+chains of the spares. It fails above 2 % of the cell area or 20 um. The spare
+stage runs the same script on its database with ``--before-chains``, which
+leaves out the spare flops' scan pins only. ``make spares-bad`` shows both
+failing on a grid with a gap, where a clock controller's registers also lack
+their spare, and passing on the full grid.
 
 .. include:: units/flow.rst
 

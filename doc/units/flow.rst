@@ -1471,7 +1471,19 @@ global route repair's setup  global route repair only          hold at FF from 1
 repair                                                         stage's 12 ps margin (its log)
 starting utilization         ``FPCHECK_START``                 counts the spares: the floorplan check
                                                                reads ``3_2_spares.odb``
+clock roots placed by the    ``CTS_ROOTS_PLACED``, tree stage  run 017: the tree stage moved the core_clk
+spare stage                                                    controller 76 um from its spare flops
+spare figures at the end of  the stage's own command           run 017: a reach miss (20.58 um in a pin
+the spare stage                                                channel) was found only on the final
+                                                               database
+incremental route may end    ``GLOBAL_OVERFLOW_LIMIT`` = 8,    run 017, clean build of 68fbdc0: one M2
+with overflow                global route repair only          overflow of 1 stopped the stage (GRT-0116)
 ============================ ================================= ==========================================
+
+The clock roots' move, the pin channels' groups and the overflow bound are
+explained in the design plan, section 7.3. In releases 1.0 and 1.1 the three new
+settings are empty, and the stages run as before: the tree stage moves the roots
+itself, and the incremental global route stops on any overflow.
 
 Floorplan, SRAM places, power grid, constraints and every other setting are
 release 1.0's. The sign-off configuration ``signoff/fde_r12.toml`` holds ports, pins,
