@@ -34,16 +34,16 @@ fde_eco1,wire_length_um,406140
 fde_r12,bench_air_block_interval_cycles,328
 fde_r12,bench_block_interval_cycles,256
 fde_r12,bench_detect_latency_cycles,10
-fde_r12,cell_area_um2,20979.4
+fde_r12,cell_area_um2,20998.3
 fde_r12,core_area_um2,43792.9
 fde_r12,die_area_um2,46240.2
 fde_r12,excepted_endpoints,29874
 fde_r12,exceptions,38
-fde_r12,hold_slack_ns,0.002835
+fde_r12,hold_slack_ns,0.002572
 fde_r12,max_delays_ns,16.0253
 fde_r12,period_ns,0.8889
-fde_r12,power_mw,111.06
-fde_r12,setup_slack_ns,0.016067
+fde_r12,power_mw,110.806
+fde_r12,setup_slack_ns,0.024406
 fde_r12,synth_cells,104272
-fde_r12,timed_endpoints,146726
-fde_r12,wire_length_um,412610
+fde_r12,timed_endpoints,146750
+fde_r12,wire_length_um,417193
