@@ -47,30 +47,40 @@ integration datasheet (`doc/integration.rst`).
 
 ## Status
 
-### Release 1.2 (not signed off)
+### Release 1.2
 
 Release 1.2 places and routes release 1.1's function anew with spare cells in the base
 layers (design plan, section 7.3; flow, section 14), so that later fixes can be made in
-metal alone. `make signoff` now builds it in `build/r12`. It is not signed off, and
-release 1.1 remains the chip's release. Its first build (run 017, commit 1cdd3f1)
-passed every check of the sign-off command but the record, which had no figures yet
-(28 passed; ports, pins, pin order and outline unchanged from release 1.1), and every
-own check but the spare figures: one register stood 20.58 um from an ao22 spare, and
-the clock controllers' free-clock spares 76 um from their registers, against 20 um.
-The clean build of the fix (commit 68fbdc0) stopped in the global route repair on one
-M2 overflow (GRT-0116). The figures below come from the first build (run 017).
+metal alone. `make signoff` builds it in `build/r12`. Release 1.2 is signed off at
+commit bf3373a: its release run (`signoff run signoff/fde_r12.toml --release`) on run
+018's clean build of commit 5b69eba gave SIGNOFF PASS, 30 checks passed, and antenna,
+rebuilt, levels and faults had nothing to judge, as in release 1.1's release run.
+Still open: the rebuild of release 1.1 from an empty folder after release 1.2's flow
+changes, which shows those changes inert for releases 1.0 and 1.1 (open items).
 
-| Target | Limit | Release 1.2, first build (run 017) | Release 1.0 | Source |
+Run 018 ran `make signoff NUM_THREADS=12 R12_SIGNOFF_MODE=--record` on a fresh clone of
+commit 5b69eba in an empty build folder (141 minutes to GDS), then `make signoff` on the
+same build folder at commit bf3373a, whose diff from 5b69eba changes documents and the
+recorded figures only. The spare stage moves the clock roots to their registers, places
+138 groups on a 14 um diamond lattice and at every gap (7 of them in the SRAMs' pin
+channels), legalizes, and stops the build if any register lies beyond 20 um of a spare
+of any type or of its domain's flop; CI runs that stage. The figures of the table below
+come from run 018 (`runs/018_spares_release.rst`), beside release 1.0's (runs 013 and
+014).
+
+| Target | Limit | Release 1.2 (run 018) | Release 1.0 | Source |
 |---|---|---|---|---|
-| Setup, hold, every mode at SS, TT and FF | 0 ps | 63 of 63 items pass; flow setup +16.1 ps (SS), hold +2.8 ps (FF) | +25.3 ps, +1.2 ps | sign-off slack, flow |
-| Hold at FF after the global route repair | 12 ps margin | -3.6 ps after setup repair, 12.0 ps after the added hold repair | 5.6 ps | flow |
-| Spares | 2 % of cell area, 20 um reach | 130 groups, 290.2 um2 (1.38 %); reach greatest 20.58 um (ao22), 95th percentile 13.74 um | none | `make RELEASE=1.2 spares` |
-| Scan chains | 16, within 5 % | 1,815 to 1,816 flops (0.06 %); shift simulation passes | 1,806 to 1,807 | `make fpcheck`, `make scan-sim` |
-| Skew and insertion (SS) | 80 ps, 420 ps | core 60.0 ps, 366.8 ps; adc 50.6 ps, 276.9 ps | core 53.6 ps, 366.3 ps; adc 29.1 ps, 269.9 ps | `make clock-figures` |
-| Utilization, SLVT share | 54 %, 32 % | 54.52 % start with the spares, 58.62 % placed; 3.52 % SLVT | 53.85 %, 57.84 %; 3.43 % | `make fpcheck`, `make figures` |
-| Power, IR drop | judged, 3 % | 111.06 mW at SS; IR passes | 110.15 mW; passes | sign-off power, ir |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed (release run); record run 29 passed | pass | `signoff run signoff/fde_r12.toml` |
+| Ports, pins, pin order, outline | unchanged from release 1.1 | pass (frozen, 4 of 4); 155 LEF pins equal | | sign-off frozen, `make RELEASE=1.2 lef-pins` |
+| Setup, hold, every mode at SS, TT and FF | 0 ps | 63 of 63 items pass; flow setup +24.4 ps (SS), hold +2.6 ps (FF) | +25.3 ps, +1.2 ps | sign-off slack, flow |
+| Spares | 2 % of cell area, 20 um reach | 138 groups, 1,403 spares and 2,783 ties, 306.8 um2 (1.46 %); greatest distance 17.24 um (nor2), 95th percentile 13.88 um or less for every type; controllers' flops 14.42 and 11.90 um | none | `make RELEASE=1.2 spares`, spare stage |
+| Overflow left by the global route repair | 8 | 1 (one M4 track at `blk_buf1`'s pin edge); no detailed route marker | 0 | global route repair |
+| Scan chains | 16, within 5 % | 1,816 to 1,817 flops (0.06 %); shift simulation passes | 1,806 to 1,807 | `make fpcheck`, `make scan-sim` |
+| Skew and insertion (SS) | 80 ps, 420 ps | core 65.4 ps, 365.8 ps; adc 50.0 ps, 278.7 ps | core 53.6 ps, 366.3 ps; adc 29.1 ps, 269.9 ps | `make clock-figures` |
+| Utilization, SLVT share | 54 %, 32 % | 54.56 % start with the spares, 58.67 % placed; 3.45 % SLVT | 53.85 %, 57.84 %; 3.43 % | `make fpcheck`, `make figures` |
+| Power, IR drop | judged, 3 % | 110.81 mW at SS; IR passes | 110.15 mW; passes | sign-off power, ir |
 | Views, controller pulses, reset | pass | pass | pass | `make views-check`, `make occ-sdf`, `make eco-reset-sim` |
-| LEF pins against release 1.1 | equal | 155 pins equal | | `make RELEASE=1.2 lef-pins` |
+| CI (`.ci/run`, clean clone, empty HOME) | 20 minutes aimed | 18.2 minutes at 4 threads beside the build's first stages, exit 0 | | run 018 |
 
 ### Release 1.1
 
@@ -248,12 +258,12 @@ pytest where they are missing.
 | `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
-| `make signoff` | release 1.2: release 1.1's RTL with spare cells, from synthesis to GDS in `build/r12` (`RELEASE=1.2`), then `signoff run signoff/fde_r12.toml --release` beside the views, their read-back and the project's own checks |
+| `make signoff` | release 1.2: release 1.1's RTL with spare cells, from synthesis to GDS in `build/r12` (`RELEASE=1.2`), then `signoff run signoff/fde_r12.toml --release` (`R12_SIGNOFF_MODE=--record` to write the figures again) beside the views, their read-back and the project's own checks |
 | `make signoff-1.1` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
 | `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
 | `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
 | `make release-1.1-check` | SHA-256 of the rebuilt release 1.1 database and netlists against `eco/release_1.1.sha256` (`release-1.1-check-bad`: its bad case) |
-| `make RELEASE=1.2 spares` | spare inventory and area by master, each register's distance to the nearest spare of each type, and the spares' ties, clocks and chains, on release 1.2's final database (`SPARES_DB` for another; `spares-bad`: its bad case) |
+| `make RELEASE=1.2 spares` | spare inventory and area by master, each register's distance to the nearest spare of each type, each pin channel's farthest register, and the spares' ties, clocks and chains, on release 1.2's final database (`SPARES_DB` for another); the spare stage runs the same figures on its own database and stops the build on a miss; `spares-bad`: the bad cases of both |
 | `make RELEASE=1.2 lef-pins` | release 1.2's hand-off LEF against release 1.1's pins and outline (`lef-pins-bad`: its bad case) |
 | `make pin-def` | writes release 1.2's frozen start `signoff/fde_r12_pins.def` from release 1.1's final database |
 | `make RELEASE=1.2 place`, `gds`, ... | any stage of release 1.2 in `build/r12` |
@@ -265,16 +275,19 @@ pytest where they are missing.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds three rows of the project's own:
-`spares_reach` and `release_1_2_build` (release 1.2 is not signed off, two of its three
-attempts spent, run 017), and `release_1_1_rebuild` (the rebuild of release 1.1 beside
-release 1.2's build was killed for memory; release 1.0's stages through the global
-route repair rebuilt byte for byte at commit 68fbdc0, the later ones were not run).
-The other open items are:
+The pending list (`signoff/pending`) holds one row of the project's own,
+`release_1_1_rebuild`: release 1.2's flow changes (commit 5b69eba) touch the tree
+script, the repair script and two stages' settings that releases 1.0 and 1.1 also run,
+each empty in their builds, and only a rebuild of release 1.1 from empty `build/fde`
+and `build/eco1` (`make signoff-1.1`, alone on the machine, with `make release-1.0-check`
+and `make release-1.1-check`) shows them inert. That rebuild was started at commit
+bf3373a after release 1.2's release run (run 018) and had not finished when these
+figures were written. The other open items are:
 
-- The clock controllers' spares stand where the tree stage will move the controllers,
-  so the spare figures are judged only after the tree stage, and CI does not run them.
-
+- The global route repair's functional setup repair spends the hold margin (12.0 to
+  0.9 ps at FF in run 018); release 1.2 repairs hold once more behind it, and its
+  incremental route may end with up to 8 tracks of overflow (1 in run 018) for the
+  detailed router to clear.
 - The timing ECO's repair branch (swaps, sizing, buffers, its route and settle) has
   not changed a block. Its trial in run 016, with extra uncertainty in a trial copy of
   the constraints, repaired capture and func (451 swaps, 115 hold buffers), but its
@@ -288,10 +301,6 @@ The other open items are:
 - The corner check leaves M1 out, and the own deck check runs only M2.S.6 and M3.S.6
   over the ECO's window. Every other rule rests on sign-off's DRC, which judges a
   sample of the die's windows.
-- The global route repair's functional setup repair took hold at FF from 12.0 to
-  5.6 ps in release 1.0 (+1.2 ps at FF when routed). Release 1.2 repairs hold once more
-  behind it, which restored 12.0 ps in its first build, but in the clean build its
-  buffers left the M2 overflow that stopped the stage.
 - The cell count is more than twice the estimate of about 50,000 even at W = 8.
 - The block buffer's unit bench covers run 007's changes but passes with `!dropping`
   stuck at 1, a mutation that changes nothing at the buffer's ports (test plan,
