@@ -18,7 +18,8 @@ and ``scan_clk`` (100 MHz) shifts its 16 scan chains. Its function is specified 
 the fde specification (fde: single-carrier synchronizer and equalizer) and its ports
 and registers in the fde interface.
 
-The block is signed off, release 1.0. Every view and every figure below comes from
+The block is signed off in releases 1.0, 1.1 and 1.2; sections 1.2 and 1.3 give what
+releases 1.1 and 1.2 change. Every other view and figure below is release 1.0's, from
 run 013, whose final database is the routed block, which the timing ECO and the
 routing check kept unchanged. The release run of the sign-off command
 (``signoff run signoff/fde.toml --release``) judged that database and gave SIGNOFF
@@ -102,6 +103,43 @@ power               110.16 mW on the bench's workload at SS (release 1.0: 110.15
 
 ``make eco-views`` writes release 1.1's views into ``build/eco1/views/``, and
 ``make eco-views-check`` reads them back as section 10 describes.
+
+1.3 Release 1.2
+---------------
+
+Release 1.2 is release 1.1's function placed and routed anew with spare cells in the
+base layers, so that a later fix can be made in the metal layers alone (fde design
+plan, section 7.3). It is signed off (run 018). What changes for integration is
+listed below; the generated tables of the other sections still come from
+``build/fde``, release 1.0's build.
+
+=================== =================================================================================
+Item                Release 1.2 against release 1.1
+=================== =================================================================================
+ports               unchanged: the same names, directions, pin shapes, sides and order, and the same
+                    outline (the sign-off command's frozen check against release 1.1's DEF); the
+                    hand-off LEF's 155 pins equal release 1.1's (``make RELEASE=1.2 lef-pins``)
+registers           as release 1.1
+placement, routing  new: every cell is placed and routed again, so no view of release 1.1 other than
+                    its pins and outline carries over
+spare cells         138 groups of INVx2 (2), BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2 and
+                    AO22x1 (LVT), with scan flops of the three domains and plain flops on the free
+                    ``core_clk`` and ``adc_clk`` clocks where registers lie near; every input tied
+                    low by a cell of its own, outputs open; 306.8 um2, 1.46 % of the cell area;
+                    every register within 17.3 um of each type (run 018)
+port timing         the timing models are written from release 1.2's database and read back against
+                    its own analysis; flow setup slack +24.4 ps at SS and hold +2.6 ps at FF in every
+                    mode (release 1.1: +25.3 and +1.2 ps)
+scan chains         the scanned spares are stitched into their domains' chains: 16 chains of 1,816 to
+                    1,817 flops (0.06 % apart), the same scan ports; the shift simulation passes
+clock trees         core skew 65.4 ps, insertion 365.7 to 365.8 ps at SS; adc skew 50.0 ps, insertion
+                    278.6 to 278.7 ps at SS (limits 80 and 420 ps)
+power               110.81 mW on the bench's workload at SS, static drop within its limit (the
+                    sign-off command, run 018)
+=================== =================================================================================
+
+``make RELEASE=1.2 views`` writes release 1.2's views into ``build/r12/views/``, and
+``make RELEASE=1.2 views-check`` reads them back as section 10 describes.
 
 2. Outline and floorplan
 ========================
