@@ -315,12 +315,21 @@ sign-off run, therefore do not fit in 47 GB with room to spare.
 6. Open
 =======
 
-- Release 1.1's rebuild (``make signoff-1.1`` from empty ``build/fde`` and
-  ``build/eco1``, alone on the machine) was started after the release run, at commit
-  bf3373a; its state at the end of this record is given in the README's open items
-  and in the pending row ``release_1_1_rebuild``. ``make release-1.0-check`` and
-  ``make release-1.1-check`` have not yet run on a rebuild made after these flow
-  changes. Commit 5b69eba changed files that releases 1.0 and 1.1 read (the tree
+- Release 1.1's rebuild: ``make signoff-1.1 NUM_THREADS=12`` ran on a fresh clone
+  of commit bf3373a (its diff from 5b69eba: ``doc/plan.rst``, ``doc/units/flow.rst``,
+  ``runs/signoff.csv``) from empty ``build/fde`` and ``build/eco1``, alone on the
+  machine, from 19:48. It was stopped at 20:55, as its detailed route began, so that
+  this session could end between runs; the detailed route and the later stages,
+  the ECO, ``make release-1.0-check``, ``make release-1.1-check`` and its sign-off
+  run have not run. Every stage database up to there equals the one of run 017's
+  rebuild of release 1.0 at commit 68fbdc0, which equalled run 016's, byte for byte
+  (SHA-256): ``1_synth.v``, ``2_1_floorplan``, ``3_1_scan``, ``3_2_global``,
+  ``3_3_chains``, ``3_4_drv``, ``3_5_repair``, ``4_1_tree``, ``4_cts``,
+  ``4_2_modes``, ``5_1_grt`` and ``5_1_repair``. ``3_place.odb`` differs in 6
+  bytes, as run 014 found, and the tree stage's database after it is equal. The
+  tree stage and both repair stages, whose scripts and settings commit 5b69eba
+  changed, thus gave release 1.0's databases; the stage keys of that folder let the
+  rebuild go on from the detailed route. Commit 5b69eba changed files that releases 1.0 and 1.1 read (the tree
   script, the repair script, the stage settings of the tree and global route
   repair stages), with every change empty in their builds; only that rebuild shows
   them inert.

@@ -280,9 +280,12 @@ The pending list (`signoff/pending`) holds one row of the project's own,
 script, the repair script and two stages' settings that releases 1.0 and 1.1 also run,
 each empty in their builds, and only a rebuild of release 1.1 from empty `build/fde`
 and `build/eco1` (`make signoff-1.1`, alone on the machine, with `make release-1.0-check`
-and `make release-1.1-check`) shows them inert. That rebuild was started at commit
-bf3373a after release 1.2's release run (run 018) and had not finished when these
-figures were written. The other open items are:
+and `make release-1.1-check`) shows them inert. That rebuild ran at commit bf3373a after
+release 1.2's release run (run 018) and was stopped as its detailed route began: every
+stage database through the global route repair, the tree and repair stages included,
+equals release 1.0's byte for byte (3_place.odb aside, 6 bytes that do not reach the
+next stage); the detailed route, the ECO, the two checks and its sign-off run have not
+run. The other open items are:
 
 - The global route repair's functional setup repair spends the hold margin (12.0 to
   0.9 ps at FF in run 018); release 1.2 repairs hold once more behind it, and its
