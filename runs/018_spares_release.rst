@@ -2,7 +2,7 @@
 Run 018: release 1.2, spare reach judged where spares are placed
 ==============================================================
 
-This run answers run 017's findings on release 1.2 (design plan, section 7.3;
+This run follows up run 017's results on release 1.2 (design plan, section 7.3;
 flow, section 14). It holds:
 
 1. the changes of commit 5b69eba and their trials on short stages (section 1);
