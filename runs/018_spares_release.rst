@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 Run 018: release 1.2, spare reach judged where spares are placed
-==============================================================
+================================================================
 
 This run follows up run 017's results on release 1.2 (design plan, section 7.3;
 flow, section 14). It holds:
@@ -35,44 +35,7 @@ releases 1.0 and 1.1.
   (``CTS_ROOTS_PLACED``). Every group first gets a flop of every domain; after
   legalization a group keeps only the flops that some register needs.
 - *Overflow.* The global route repair's incremental route may end with overflow up
-  to ``GLOBAL_The global route repair ran its three sessions in the order shift, capture, func,
-each ending the incremental route with the overflow count of design plan 7.3:
-
-.. code-block:: text
-
-   ECO shift cells: 1873 inserted, 2 resized, 0 swapped, 0 others moved, 3695 nets changed
-   ECO overflow: 4 in 4 global routing cells, limit 8
-   ECO overflow cell: M4 86.640 88.920 87.210 89.490 1
-   ECO overflow cell: M4 123.690 34.770 124.260 35.340 1
-   ECO overflow cell: M6 122.550 34.770 123.120 35.340 1
-   ECO overflow cell: M6 123.120 34.770 123.690 35.340 1
-   ECO capture cells: 248 inserted, 0 resized, 0 swapped, 0 others moved, 483 nets changed
-   ECO overflow: 1 in 1 global routing cells, limit 8
-   ECO overflow cell: M4 123.690 34.770 124.260 35.340 1
-   ECO func FF: setup WNS 383.4 TNS 0.0, hold WNS 0.9 TNS 0.0 ps (after setup repair)
-   ECO func cells: 36 inserted, 18 resized, 1064 swapped, 0 others moved, 142 nets changed
-   ECO overflow: 1 in 1 global routing cells, limit 8
-   ECO overflow cell: M4 123.690 34.770 124.260 35.340 1
-
-*Where and why.* The shift session's hold repair added 1,873 buffers on the scan
-paths. Three of its four overflowing cells, and the one that stayed, lie at x
-122.6 to 124.3 um, y 34.8 to 35.3 um: over the east edge of ``blk_buf1``
-(116.4 to 124.7 um), whose pins stand on M4 along that edge and face the slot
-between ``blk_buf1`` and ``resp_acc``. Above ``resp_acc``'s top (30.2 um) the slot
-opens, and the nets into ``blk_buf1``'s pins there, two of them through hold
-buffers (``hold4830``, ``hold5036``) in the 6 x 6 um around the cell, all reach the
-pins on M4 at the edge. The SRAM's LEF obstructs M1 to M4 over its whole area,
-so a global routing cell that straddles its edge keeps only the M4 tracks that lie
-in the slot. The overflow is one M4 track in one such cell. The cell at (86.9, 89.2) um,
-in open logic with 16 hold buffers in its 6 x 6 um, cleared in the later
-sessions. The functional session's setup repair again spent the hold margin (FF
-12.0 to 0.9 ps; run 017: to -0.9) and its hold repair restored 12.0 ps; its
-buffers added no overflow. Run 017's clean build had stopped on one M2 overflow
-at its end.
-
-*Detailed route.* The detailed router ended with no marker anywhere
-(``reports/droute.drc`` is empty), so none at the listed cells, and sign-off's DRC
-passed (section 5)._LIMIT`` = 8, summed over the signal layers' global routing
+  to ``GLOBAL_OVERFLOW_LIMIT`` = 8, summed over the signal layers' global routing
   cells; each overflowing cell is listed, and more fails the stage.
 - *Bad cases.* ``make spares-bad`` runs the gap case with and without
   ``--before-chains``; the gap case now also lacks the spare of a clock
@@ -165,24 +128,24 @@ controllers' 13 and 13 for their flops), at the two points that the flow checks,
 with the tree stage's database read once by hand (``scripts/spare_figures.py
 build/r12/4_1_tree.odb``), which gave the spare stage's figures to the hundredth:
 
-========== ============= =============
-Type       Spare stage   Final
-========== ============= =============
-inv        16.66 / 13.53 16.80 / 13.53
-buf        16.80 / 13.72 16.74 / 13.72
-nand2      16.72 / 13.70 16.72 / 13.70
-nor2       16.83 / 13.73 17.24 / 13.73
-aoi21      16.60 / 13.73 16.60 / 13.70
-oai21      16.76 / 13.73 16.97 / 13.73
-xor2       16.90 / 13.71 16.63 / 13.71
-ao22       16.77 / 13.74 16.86 / 13.74
-ff_core    15.28 / 13.72 15.80 / 13.72
-ff_adc     16.85 / 13.82 16.81 / 13.88
-ff_ring    15.07 / 13.82 15.07 / 13.82
-ff_core_clk 14.42        14.42
-ff_adc_clk 11.83         11.90
-area       1.60 %        1.46 %
-========== ============= =============
+=========== ============= =============
+Type        Spare stage   Final
+=========== ============= =============
+inv         16.66 / 13.53 16.80 / 13.53
+buf         16.80 / 13.72 16.74 / 13.72
+nand2       16.72 / 13.70 16.72 / 13.70
+nor2        16.83 / 13.73 17.24 / 13.73
+aoi21       16.60 / 13.73 16.60 / 13.70
+oai21       16.76 / 13.73 16.97 / 13.73
+xor2        16.90 / 13.71 16.63 / 13.71
+ao22        16.77 / 13.74 16.86 / 13.74
+ff_core     15.28 / 13.72 15.80 / 13.72
+ff_adc      16.85 / 13.82 16.81 / 13.88
+ff_ring     15.07 / 13.82 15.07 / 13.82
+ff_core_clk 14.42         14.42
+ff_adc_clk  11.83         11.90
+area        1.60 %        1.46 %
+=========== ============= =============
 
 The area is 306.8 um2 in both, against the cell area at each point (19,197.5 and
 20,998.3 um2). Every register lies within 17.3 um of each type; both checks passed
