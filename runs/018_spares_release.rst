@@ -310,3 +310,6 @@ sign-off run, therefore do not fit in 47 GB with room to spare.
 at 4 threads, beside the first 19 minutes of the clean build: exit 0 in 18.2 minutes
 (16:02:48 to 16:20:59). Its spare stage gave the same figures as the clean build's
 (SPARES PASS, 138 groups, 1.60 %).
+
+A second dry run on a clean clone of commit 3f1abb7 (the later commits change this
+record only), on an idle machine: exit 0 in 18.1 minutes (20:57:37 to 21:15:42).

@@ -80,7 +80,7 @@ come from run 018 (`runs/018_spares_release.rst`), beside release 1.0's (runs 01
 | Utilization, SLVT share | 54 %, 32 % | 54.56 % start with the spares, 58.67 % placed; 3.45 % SLVT | 53.85 %, 57.84 %; 3.43 % | `make fpcheck`, `make figures` |
 | Power, IR drop | judged, 3 % | 110.81 mW at SS; IR passes | 110.15 mW; passes | sign-off power, ir |
 | Views, controller pulses, reset | pass | pass | pass | `make views-check`, `make occ-sdf`, `make eco-reset-sim` |
-| CI (`.ci/run`, clean clone, empty HOME) | 20 minutes aimed | 18.2 minutes at 4 threads beside the build's first stages, exit 0 | | run 018 |
+| CI (`.ci/run`, clean clone, empty HOME) | 20 minutes aimed | 18.1 minutes at 4 threads on an idle machine (commit 3f1abb7), exit 0 | | run 018 |
 
 ### Release 1.1
 
