@@ -571,7 +571,9 @@ Pin            Domain     Behaviour
 ``core_rst_n`` core_clk   ``eq_valid`` falls by the second ``core_clk`` edge after the pin
                           falls, and a block being output is cut. The core leaves reset on
                           the third edge after release. The crossing FIFO is cleared, and
-                          the rest of the current packet is dropped.
+                          the rest of the current packet is dropped. A packet whose
+                          estimation field start reaches the core after the clear has
+                          ended is received whole.
 ``adc_rst_n``  adc_clk    ``adc_detect`` falls by the second ``adc_clk`` edge after the pin
                           falls. Samples are ignored, windows already complete are still
                           output, and the correlator output stays invalid for 65 words

@@ -75,11 +75,12 @@ Where two requests can meet on one resource, the outcome is given below.
 Case                                        Outcome
 =========================================== =====================================================
 A configuration register is written during  The new value reaches its domain within six of that
-a packet                                    domain's cycles. Values that act per packet (the
-                                            chip-to-carrier ratio and the noise override) are
-                                            taken at the packet's detection and at the start of
-                                            the response transform, so the change acts from the
-                                            next packet.
+a packet                                    domain's cycles. Values that act per packet are
+                                            taken once per packet, the chip-to-carrier ratio
+                                            when the sign-inverted sequence fixes the packet's
+                                            timing (``sync_valid``) and the noise override at
+                                            the start of the response transform. A later
+                                            change acts from the next packet.
 A status register is read while its domain  The ring returns the last value that the domain
 updates it                                  delivered. The order of the read and the update is
                                             free.

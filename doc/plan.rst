@@ -122,7 +122,9 @@ adc_rst_n    Samples are ignored and ``adc_detect`` falls by the second ``adc_cl
 core_rst_n   ``eq_valid`` falls by the second ``core_clk`` edge after the pin falls,
              and a block being output is cut. The crossing FIFO is cleared. The
              rest of the current packet is dropped, since its channel estimate is
-             lost, and the next packet is received normally.
+             lost, and the next packet is received normally. A packet whose field
+             start (section 4.1) reaches the core after the clear has ended is
+             received whole.
 ring_rst_n   ``ring_out_valid`` falls by the second ``ring_clk`` edge after the pin
              falls. After the release the frame parser waits for ``ring_in_valid``
              low before it takes a frame, so a frame that starts within three
@@ -181,8 +183,10 @@ passes half a chip, the next window starts one chip earlier or later. A slip tha
 moves the window earlier makes one chip both the last of one window and the first
 of the next. That chip crosses the FIFO once, tagged, and the core writes it into
 both windows, using the spare cycles that the air rate leaves. The residual drift of
-each window (at most half a chip) travels with the window and is removed by a
-linear phase ramp in the bin multiply.
+each window (at most half a chip) travels with the window, and a linear phase ramp in
+the bin multiply removes it within the band. At one sample per chip the pulse's
+roll-off band is aliased, and no ramp removes a fractional delay there, so a window's
+error grows with its residual drift (section 7.1).
 
 4.4 Throughput
 --------------
@@ -263,9 +267,36 @@ W       Cells           Flops        Area (um2)
 ======= =============== ============ ============
 
 Every width lies above 50,000, so W is 8. The chain's error vector magnitude at
-W = 8 is about -15 dB on a flat channel and -11 dB on the bench's multipath channel
-at 25 dB SNR, against -21 dB and -19 dB at W = 10. The block therefore serves
-pi/2-BPSK and QPSK, and 16-QAM only at W = 10 or more.
+W = 8 and the nominal level (6-bit amplitude 12) is about -15 dB on a flat channel
+and -11 dB on the bench's multipath channel at 25 dB SNR, against -21 dB and -19 dB
+at W = 10. The block therefore serves pi/2-BPSK and QPSK, and 16-QAM only at W = 10
+or more.
+
+These figures hold for windows with little residual drift. The error against the
+residual drift is listed below, from the bit-true model (``model/drift_evm.py``) on a
+flat channel without noise at the nominal level, with a raised-cosine pulse of
+roll-off 0.25, +40 ppm on both the carrier and the chip timing, and one packet of 48
+QPSK blocks at W = 8 per row. Each row is named by the sampling offset that the drift
+through the training field leaves at the centre of the estimation field.
+
+============ ============ ============ ============ ============ ============
+Field offset EVM (dB) at a residual drift of
+------------ ----------------------------------------------------------------
+(chip)       0 to 0.1     0.1 to 0.2   0.2 to 0.3   0.3 to 0.4   0.4 to 0.5
+============ ============ ============ ============ ============ ============
+0.01         -14.1        -13.2        -11.7        -10.9        -10.3
+0.11         -14.3        -13.3        -11.8        -10.8        -10.2
+0.24         -13.5        -12.3        -10.5        -9.6         -9.0
+0.36         -12.4        -9.9         -7.5         -6.0         -5.1
+============ ============ ============ ============ ============ ============
+
+In the first two rows the gain falls to about 0.91 at residuals of 0.4 chip and more,
+and the worst window of the last row is at -3.9 dB. The listing of every window
+(``--windows``) places the added error at 0.45 to 0.5 of the chip rate, which holds
+about two thirds of a window's error at a residual of 0.4 chip and a tenth at small
+residuals. With a pulse of roll-off 0.02 (``model/drift_evm.py --span 40``, a pulse
+span of 40 chips) and a field offset of up to 0.24 chip, every window lies between
+-14.6 and -12.2 dB whatever its residual.
 
 7.2 RTL freeze and outline
 --------------------------

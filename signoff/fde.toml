@@ -157,7 +157,7 @@ reason = "in the test modes the reset synchronizers run on the test clock, and t
 scheme = "other"
 from   = ["u_core_ctrl.occ_scan_sel_reg", "u_adc_ctrl.occ_scan_sel_reg"]
 modes  = ["capture", "shift"]
-reason = "clock controller's switch select, registered on the clock whose gate it opens, while the switch sequence holds the other gate off; shown by the controller simulations"
+reason = "clock controller's scan gate enable, registered on the functional clock and crossing into scan_clk. The tester holds scan_clk low for at least 10 ns around every scan_en and test_mode change (fde integration datasheet, section 7.2), and the enable settles within five functional edges of the change. The constraints bound the path by the core_clk period"
 
 # -----------------------------------------------------------------------------
 # Scan, added after synthesis

@@ -232,9 +232,13 @@ and returns the phase advance over 128 chips in 2^-10 turn. Then
 in 2^-16 turn per chip, between -256 and 256. The new value is ready at most 40 clocks after
 the sign test of the product, well before the next peak 64 words later.
 
-The inverted sequence is recognized by the sign of the real part, so the carrier offset must
-stay within a quarter turn per 128 chips (3.4 MHz, or 57 ppm of 60.48 GHz). The standard's
-worst case of 40 ppm in all turns 0.18 turn per 128 chips.
+The inverted sequence is recognized by the sign of the real part, whose margin falls to zero
+at a quarter turn per 128 chips (3.4 MHz, or 57 ppm of 60.48 GHz). The bit-true model
+(``model/cfo_reach.py``, 40 packets per point on a flat channel at the nominal level, the chip
+timing drifting with the carrier) finds it in every packet up to 0.23 turn per 128 chips
+(52 ppm) at an SNR of 10 dB or more (noise of 2.7 per I and Q). At 0.24 turn, 16 of 40
+packets at 10 dB are synchronized on a wrong peak, and at 0.245 turn 1 of 40 at 21 dB. The
+standard's worst case of 40 ppm in all turns 0.18 turn per 128 chips.
 
 5.4 End of packet
 -----------------
@@ -258,7 +262,10 @@ cfg_det_threshold     0x2000    bits 15:8: T, a candidate hits when rho > T/256 
 cfg_det_repeat        0x0004    peaks 128 chips apart that declare a packet, 3 to 15. Smaller
                                 values act as 3, larger as 15.
 cfg_end_threshold     0x0100    E64 below which a word counts towards the end, unsigned
-                                (about 1/9 of the nominal STF energy)
+                                (about 1/9 of the nominal STF energy). It must lie above the
+                                E64 of the noise that follows a packet (about ``st_noise`` /
+                                16), so the reset value serves packets of about 10 dB SNR or
+                                more at the nominal level.
 cfg_end_hold          0x0020    consecutive words below the end threshold that end a packet,
                                 unsigned, 0 acts as 1
 st_cfo                0x0000    last ``cfo_inc``, signed, 2^-16 turn per chip
@@ -471,7 +478,8 @@ after placement has to size. The threshold level is split over two clocks for th
 11 Limits
 =========
 
-* The carrier offset must stay within 57 ppm (section 5.3).
+* The carrier offset must stay within 52 ppm (0.23 turn per 128 chips) at an SNR of 10 dB or
+  more. The standard's 40 ppm turns 0.18 turn (section 5.3).
 * A packet whose STF is mostly lost to the gain loop is detected only if the repetition limit
   is reached before -Ga128. Otherwise the search restarts at -Ga128.
 * A hit missed at the expected word during a packet stops the tracking, and no ``sync_valid``

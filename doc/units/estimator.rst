@@ -15,7 +15,7 @@ the taps that lie past the guard interval. ``fde_sequencer`` feeds the forward t
 first with the response (taps scaled to W bits, then zeros) and then with the data windows.
 ``fde_mmse`` turns the transformed response into one MMSE coefficient per bin and writes them
 into the ``coef`` SRAM of ``fde_binmul``, which multiplies every window bin by its coefficient
-and by a linear phase ramp that removes the window's residual timing drift.
+and by a linear phase ramp that removes the window's residual timing drift within the band.
 
 The bit-true models are ``model/fde_model/chanest.py`` (``estimate``, ``taps``,
 ``noise_estimate``), ``sequencer.py`` (``response_frame``, ``window_frame``), ``mmse.py``
@@ -344,6 +344,8 @@ chip. ``drift`` is in 1/256 chip, and a positive value is a window cut that much
 content therefore leads. The phase -2 pi k' drift / (512 x 256) delays the content back. The
 front end reports its residual timing this way, and a model test with a +40 ppm packet
 confirms that the ramp lowers the error of window 13 (drift 0.3 chip) by more than half.
+The roll-off band, aliased at one sample per chip, is not corrected by the ramp, so the
+error still grows with the drift (design plan, section 7.1).
 
 The coefficient word t is read in the cycle after bin pair t arrives, reaches its register
 two cycles later, and the bins wait in registers alongside. ``fde_binmul`` drives the SRAM's
@@ -384,8 +386,8 @@ Response frames produce no output.
 ===================
 
 The model chain (estimator, sequencer, bit-true transforms, coefficients, bin multiply,
-inverse) on a noise-free three-path channel gives the errors below for a unit symbol at
-2\ :sup:`W-3`.
+inverse) on a noise-free three-path channel at the nominal level (6-bit amplitude 12) gives
+the errors below for a unit symbol at 2\ :sup:`W-3`.
 
 === ===================== ===================
 W   rms error (linear)    gain

@@ -193,7 +193,9 @@ window. Before every window one slip step is taken at most:
 
 The W entry carries the residual drift d = round(R / 2^24) in 1/256 chip, saturated to
 -128 .. 127. A positive d means that the window starts d chips after its ideal position,
-so its content is advanced by d chips against the channel estimate. The rule keeps up
+so its content is advanced by d chips against the channel estimate. The bin multiply's
+ramp takes d back within the band but not in the aliased roll-off band (design plan,
+section 7.1). The rule keeps up
 with one step per window while the drift stays below 1/1024 chip per chip (about 1,000
 ppm), which is far beyond the 40 ppm of the specification. The rate is formed by a 16-step
 shift-and-add multiplier after ``sync_valid``, two clocks a step, and the first decision is

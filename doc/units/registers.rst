@@ -45,7 +45,9 @@ Address  Name                    Access  Reset      Domain       Content
                                                                  applied, bit 1: the same for core
 0x10     ``cfg_det_threshold``   RW      0x2000     adc          detection threshold, energy-normalized
 0x11     ``cfg_det_repeat``      RW      0x0004     adc          repetitions needed for a detection
-0x12     ``cfg_end_threshold``   RW      0x0100     adc          end-of-packet energy threshold
+0x12     ``cfg_end_threshold``   RW      0x0100     adc          end-of-packet energy threshold,
+                                                                 above the noise after a packet
+                                                                 (Acquisition, section 6)
 0x13     ``cfg_end_hold``        RW      0x0020     adc          adc words below it that end a packet
 0x14     ``cfg_chip_ratio``      RW      0x0773     adc          chip rate over carrier frequency,
                                                                  unsigned 0.16 (1.76 / 60.48 GHz)
@@ -133,8 +135,11 @@ ring_rst_n low                               no frame is taken or passed on, and
                                              by the second
 frame at the ring reset release              dropped whole, and not passed on, if it is under way at
                                              the release or starts at one of the first three ring_clk
-                                             edges at which the pin is high, taken if it starts at
-                                             the fourth or later
+                                             edges at which the pin is high. A frame that starts at
+                                             the fourth edge or later is taken if ``ring_in_valid``
+                                             was low at an edge from the third on before it starts.
+                                             Until then every frame is dropped whole and not passed
+                                             on, back-to-back frames included
 ===========================================  ==========================================================
 
 The edge counts at the ring reset release hold for a pin that meets the reset synchronizer's
