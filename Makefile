@@ -24,12 +24,24 @@ KIT_LEF      := $(PLATFORM_DIR)/lef
 export TOP NUM_THREADS PLATFORM_DIR
 
 # Release 1.2 places and routes release 1.1's function anew, with spare
-# cells, in a build folder of its own. Its settings hold only where RELEASE is
-# 1.2, so that releases 1.0 and 1.1 rebuild as they were.
+# cells, in a build folder of its own. Release 1.3 does the same with the
+# search and packet end mends on top. Their settings hold only where RELEASE
+# is 1.2 or 1.3, so that releases 1.0 and 1.1 rebuild as they were.
 RELEASE ?= 1.1
+SPARE_RELEASES := 1.2 1.3
+ST_SYNC_PATCHES := $(addprefix eco/st_sync/,rtl.patch model.patch bench.patch unit.patch)
 ifeq ($(RELEASE),1.2)
 BUILD   := build/r12
 ECO_DIR := $(BUILD)
+include eco/source.mk
+RTL_FILES := $(ECO_RTL_FILES)
+endif
+ifeq ($(RELEASE),1.3)
+BUILD       := build/r13
+ECO_DIR     := $(BUILD)
+ECO_NAME    := r13
+ECO_CONFIG  := signoff/fde_r13.toml
+ECO_PATCHES := $(ST_SYNC_PATCHES) $(addprefix eco/search_end/,rtl.patch model.patch bench.patch)
 include eco/source.mk
 RTL_FILES := $(ECO_RTL_FILES)
 endif
@@ -110,12 +122,12 @@ export SCAN_BAND       := 4
 export SCAN_EN_BUFFER  := BUFx4_ASAP7_75t_R
 export SCAN_EN_FANOUT  := 24
 
-# ---- spares (release 1.2) ----------------------------------------------------
+# ---- spares (releases 1.2, 1.3) -------------------------------------------------
 # Groups on a diamond grid SPARE_PITCH um apart, closed until every place on
 # the rows lies within SPARE_REACH um, less SPARE_MARGIN_NM, of each type. The
 # spare stage moves the clock roots to their registers, and the tree stage
 # leaves them there (CTS_ROOTS_PLACED).
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter $(RELEASE),$(SPARE_RELEASES)),)
 export SPARE_REACH     := 20
 export SPARE_PITCH     := 14
 export SPARE_MARGIN_NM := 1000
@@ -235,8 +247,8 @@ $(BUILD)/checks/%.ok: $(CHECKED) flow/check.tcl $(SDC_FILES)
 	@$(STAGE) check_$* $@ --in $(STAGE_INPUTS) \
 	  -- env IN_DB=$(CHECKED) CHECK_SDC=constraints/fde_$*.sdc CHECK_OK=$@ $(OPENROAD) -exit flow/check.tcl
 
-# Release 1.2's starting utilization counts its spares.
-FPCHECK_START := $(if $(filter 1.2,$(RELEASE)),$(BUILD)/3_2_spares.odb,$(BUILD)/3_1_scan.odb)
+# The spare releases' starting utilization counts their spares.
+FPCHECK_START := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),$(BUILD)/3_2_spares.odb,$(BUILD)/3_1_scan.odb)
 
 fpcheck: $(CHECKED)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --placed $(CHECKED) --start $(FPCHECK_START)
@@ -310,7 +322,7 @@ spares-case:
 
 ci-flow: check-flow fpcheck fpcheck-bad figures scan-case scan-case-bad
 
-EARLY_CONFIG := $(if $(filter 1.2,$(RELEASE)),signoff/fde_r12.toml,signoff/fde.toml)
+EARLY_CONFIG := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),signoff/fde_r$(subst .,,$(RELEASE)).toml,signoff/fde.toml)
 
 early: $(CHECKED)
 	signoff run $(EARLY_CONFIG) --early $(CHECKED)
@@ -415,7 +427,7 @@ clean-flow:
 
 include flow/backend.mk
 include flow/views.mk
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter $(RELEASE),$(SPARE_RELEASES)),)
 include flow/release12.mk
 else
 include eco/eco.mk
@@ -423,5 +435,5 @@ include eco/eco.mk
 # The current release
 .PHONY: signoff
 signoff:
-	$(MAKE) RELEASE=1.2 signoff
+	$(MAKE) RELEASE=1.3 signoff
 endif

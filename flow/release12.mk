@@ -1,10 +1,12 @@
 # =============================================================================
-# release12.mk : release 1.2, placed and routed anew with spares
+# release12.mk : releases placed and routed anew with spares
 # =============================================================================
-# The Makefile reads this file in place of eco/eco.mk when RELEASE is 1.2. The
-# flow's stages then build release 1.1's patched RTL (eco/source.mk, copied
-# to $(BUILD)/src) in $(BUILD), with the spare stage after global placement.
-R12_CONFIG      := signoff/fde_r12.toml
+# The Makefile reads this file in place of eco/eco.mk when RELEASE is 1.2 or
+# 1.3. The flow's stages then build the release's patched RTL (eco/source.mk,
+# copied to $(BUILD)/src) in $(BUILD), with the spare stage after global
+# placement. Release 1.2 builds release 1.1's function, release 1.3 adds the
+# search and packet end mends.
+R12_CONFIG      := signoff/fde_r$(subst .,,$(RELEASE)).toml
 R12_PINS        := signoff/fde_r12_pins.def
 R12_SIGNOFF_LOG := $(BUILD)/signoff_run.log
 R12_SIGNOFF_MODE ?= --release
@@ -31,7 +33,7 @@ release-own-checks:
 	$(MAKE) -k -j3 $(R12_OWN_CHECKS) CLOCKED=$(FINAL) CHECKED=$(FINAL) NUM_THREADS=1
 
 # =============================================================================
-# Sign-off of release 1.2
+# Sign-off
 # =============================================================================
 # The build to GDS, then the sign-off command beside the views, their
 # read-back and the own checks. Every step after the GDS runs even when one
