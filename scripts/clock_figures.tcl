@@ -25,9 +25,27 @@ if {[info exists ::env(IN_DEF)]} {
   read_db $::env(IN_DB)
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# Placement estimates read a routed tree's skew short of its extraction, so a
+# routed database is measured on its own SPEF and stops without one.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+
+if {$routed} {
+  set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+  if {$spef eq "" || ![file isfile $spef]} { error "routed database without its SPEF '$spef'" }
+  read_spef $spef
+  set parasitics extracted
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics estimated
+}
 
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
@@ -43,28 +61,27 @@ report_worst_slack -max
 # Registers of each root
 # -----------------------------------------------------------------------------
 # Buffers, inverters and clock gates pass the clock on. Every other input on
-# the way is a register clock pin (flop, latch or SRAM).
-proc root_sinks {root_inst} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $root_inst]
+# the way is a register clock pin (flop, latch or SRAM). The output pins that
+# drive the tree are kept in the caller's variable for the annotation check.
+proc root_sinks {root_inst drivers_name} {
+  upvar $drivers_name drivers
+  set inst [[ord::get_db_block] findInst $root_inst]
   if {$inst eq "NULL"} { error "no clock root $root_inst" }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
+  set cells [list $inst]
   set sinks {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set cell [$iterm getInst]
-      set master [[$cell getMaster] getName]
-      if {[regexp {^(BUF|INV|ICG|CKINV)} $master]} {
-        foreach output [$cell getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      lappend drivers "[$cell getName]/[[$output getMTerm] getName]"
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|ICG|CKINV)} [[$load getMaster] getName]]} {
+          lappend cells $load
+        } else {
+          lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
         }
-      } else {
-        lappend sinks "[$cell getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
@@ -87,8 +104,25 @@ set failures 0
 
 foreach {root output judged} {u_core_ctrl occ_clk_or 1 u_adc_ctrl occ_clk_or 1 u_ring_mux u_or 0} {
   if {!$judged && [[ord::get_db_block] findInst $root.$output] eq "NULL"} continue
+  set drivers {}
+  if {$judged} { lappend drivers $root.$gate.u_icg/GCLK }
+  set sinks [root_sinks $root.$output drivers]
+
+  # A net that the SPEF leaves out has no wire at all in the timer.
+  if {$parasitics eq "extracted"} {
+    set bare {}
+    foreach driver $drivers {
+      if {![sta::parasitics_annotated [get_pins $driver] [sta::cmd_scene]]} { lappend bare $driver }
+    }
+    if {[llength $bare]} {
+      error "[llength $bare] of [llength $drivers] clock nets of $root without parasitics in $spef,\
+        driven by [lrange $bare 0 4]"
+    }
+    puts "$root: [llength $drivers] clock nets annotated from $spef"
+  }
+
   set arrivals {}
-  foreach sink [root_sinks $root.$output] {
+  foreach sink $sinks {
     set time [late_arrival $sink]
     if {[string is double -strict $time] && abs($time) < 1e6} {
       lappend arrivals $time
@@ -106,17 +140,19 @@ foreach {root output judged} {u_core_ctrl occ_clk_or 1 u_adc_ctrl occ_clk_or 1 u
     set insertion [expr {$latest - $source}]
     set verdict   [expr {$skew <= $skew_limit && $insertion <= $insertion_limit ? "pass" : "FAIL"}]
     if {$skew > $skew_limit} {
-      puts [format "FAIL %s skew %.1f ps over %.0f ps (%s, %s)" $root $skew $skew_limit $mode $corner]
+      puts [format "FAIL %s skew %.1f ps over %.0f ps (%s, %s, %s)" \
+        $root $skew $skew_limit $mode $corner $parasitics]
     }
     if {$insertion > $insertion_limit} {
-      puts [format "FAIL %s insertion %.1f ps over %.0f ps (%s, %s)" $root $insertion $insertion_limit $mode $corner]
+      puts [format "FAIL %s insertion %.1f ps over %.0f ps (%s, %s, %s)" \
+        $root $insertion $insertion_limit $mode $corner $parasitics]
     }
     if {$verdict ne "pass"} { incr failures }
-    puts [format "CLOCK %-7s %-2s %-11s %6d registers  skew %6.1f ps  insertion %6.1f ps  %s" \
-      $mode $corner $root [llength $arrivals] $skew $insertion $verdict]
+    puts [format "CLOCK %-7s %-2s %-11s %6d registers  skew %6.1f ps  insertion %6.1f ps  %-4s  %s" \
+      $mode $corner $root [llength $arrivals] $skew $insertion $verdict $parasitics]
   } else {
-    puts [format "CLOCK %-7s %-2s %-11s %6d registers  skew %6.1f ps  (not judged)" \
-      $mode $corner $root [llength $arrivals] $skew]
+    puts [format "CLOCK %-7s %-2s %-11s %6d registers  skew %6.1f ps  (not judged)  %s" \
+      $mode $corner $root [llength $arrivals] $skew $parasitics]
   }
 }
 
