@@ -392,32 +392,36 @@ mutants:
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Two makes share the CI's jobs. The chain runs release 1.2's flow, spares
-# included, from synthesis through the legalized placement on its make's own
-# job, and then the early sign-off beside the flow checks, which take the jobs
-# that the other make frees. The spare stage ends with the spare figures on
-# its legalized database, so a register out of reach stops the chain there.
-# The function checks, the model
-# tests, the unit benches, the simulations and the unit mutants run in the other
-# make at a lower priority, in that order, followed by release 1.1's checks on
-# its patched copy and the bad cases of the ECO scripts, the spare figures and
-# the LEF pin check. The reset simulation and the mutants are kept to the end
-# because their many parallel compiles and runs, started first, slowed the
-# chain's synthesis. Output is grouped by target.
+# The current release's patched copy is made first, since both makes below
+# read it. Two makes then share the CI's jobs. The chain runs release 1.3's
+# flow, spares included, from synthesis through the legalized placement on its
+# make's own job, and then the early sign-off beside the flow checks, which
+# take the jobs that the other make frees. The spare stage ends with the spare
+# figures on its legalized database, so a register out of reach stops the chain
+# there. The function checks of release 1.0's RTL, the model tests, the unit
+# benches, the simulations and the unit mutants run in the other make at a
+# lower priority, in that order, followed by the bad cases of the spare figures
+# and the LEF pin check, and by release 1.3's checks on its patched copy. The
+# reset simulation and the mutants are kept to the end because their many
+# parallel compiles and runs, started first, slowed the chain's synthesis.
+# Output is grouped by target. Release 1.1's ECO scripts are not used by
+# release 1.3 and are left out.
 CI_JOBS ?= 4
 
 .PHONY: ci-chain ci-checks ci-function
 
 ci:
+	$(MAKE) RELEASE=1.3 eco-src
 	$(MAKE) -j$(CI_JOBS) ci-chain ci-checks
 
 ci-chain:
-	$(MAKE) --output-sync=target RELEASE=1.2 early ci-flow
+	$(MAKE) --output-sync=target RELEASE=1.3 early ci-flow
 
 ci-checks:
 	nice -n 5 $(MAKE) --output-sync=target ci-function model units occ reset-sim unit-mutants \
-	  eco-mutants eco-model eco-unit-ring eco-reset-sim eco-compare-bad eco-corners-bad eco-corner-deck-bad \
 	  spares-bad lef-pins-bad
+	nice -n 5 $(MAKE) --output-sync=target RELEASE=1.3 eco-mutants eco-model eco-unit-ring eco-unit-acq \
+	  eco-unit-frontend eco-reset-sim
 
 ci-function:
 	signoff run signoff/fde.toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)

@@ -10,12 +10,12 @@ ECO_THREADS  = $(or $(NUM_THREADS),4)
 
 # The copy is remade when the content of a patch or of a copied source changes.
 ECO_DESIGN    := $(ECO_DIR)/src/design.json
-ECO_COPIED    := design.json $(shell find rtl tb model sim tests/cases tests/unit/ring -type f \
+ECO_COPIED    := design.json $(shell find rtl tb model sim tests/cases tests/unit/ring tests/unit/acq tests/unit/frontend -type f \
                    -not -path '*/__pycache__/*' -not -name '*.pyc' | sort)
 ECO_RTL_LIST  := $(shell $(ECO_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/src/,$(ECO_RTL_LIST))
 
-.PHONY: eco-src eco-model eco-bench eco-mutants eco-reset-sim eco-unit-ring ECO_FORCE
+.PHONY: eco-src eco-model eco-bench eco-mutants eco-reset-sim eco-unit-ring eco-unit-acq eco-unit-frontend ECO_FORCE
 ECO_FORCE:
 
 # -----------------------------------------------------------------------------
@@ -50,3 +50,10 @@ eco-reset-sim: $(ECO_DESIGN)
 
 eco-unit-ring: $(ECO_DESIGN)
 	$(MAKE) -C $(ECO_DIR)/src/tests/unit/ring BUILD=$(abspath $(ECO_DIR)/unit/ring)
+
+# The units that the search and packet end mends change
+eco-unit-acq: $(ECO_DESIGN)
+	$(MAKE) -C $(ECO_DIR)/src/tests/unit/acq BUILD=$(abspath $(ECO_DIR)/unit/acq)
+
+eco-unit-frontend: $(ECO_DESIGN)
+	$(MAKE) -C $(ECO_DIR)/src/tests/unit/frontend BUILD=$(abspath $(ECO_DIR)/unit/frontend)

@@ -55,7 +55,7 @@ GLOBAL_PORT_MARGIN    := 30
 ROUTED_SETUP_MARGIN   := 0
 ROUTED_HOLD_MARGIN    := 0
 ROUTED_PORT_MARGIN    := 0
-# Release 1.2's global route repair lets its incremental route end with up to
+# The spare releases' global route repair lets its incremental route end with up to
 # this much overflow, summed over the global routing cells, for the detailed
 # router to clear (design plan, spare cells, the global route repair).
 GLOBAL_OVERFLOW_LIMIT := 8
@@ -156,8 +156,8 @@ $(BUILD)/5_1_repair.odb: export ECO_SETUP_MARGIN := $(GLOBAL_SETUP_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_HOLD_MARGIN  := $(GLOBAL_HOLD_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_PORT_HOLD_MARGIN := $(GLOBAL_PORT_MARGIN)
 $(BUILD)/5_1_repair.odb: export ECO_SLEW_MARGIN := $(GLOBAL_SLEW_MARGIN)
-$(BUILD)/5_1_repair.odb: export ECO_HOLD_AFTER_SETUP := $(if $(filter 1.2,$(RELEASE)),1)
-$(BUILD)/5_1_repair.odb: export ECO_OVERFLOW_LIMIT := $(if $(filter 1.2,$(RELEASE)),$(GLOBAL_OVERFLOW_LIMIT))
+$(BUILD)/5_1_repair.odb: export ECO_HOLD_AFTER_SETUP := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),1)
+$(BUILD)/5_1_repair.odb: export ECO_OVERFLOW_LIMIT := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),$(GLOBAL_OVERFLOW_LIMIT))
 $(BUILD)/5_1_repair.odb: $(BUILD)/5_1_grt.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,5_1_repair,global,$(BUILD)/grt_repair)
 

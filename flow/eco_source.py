@@ -39,7 +39,8 @@ for entry in source.iterdir():
         entry.unlink()
 
 skip = shutil.ignore_patterns("__pycache__", "*.pyc", ".pytest_cache")
-for folder in ("rtl", "tb", "model", "sim", "tests/cases", "tests/unit/ring"):
+for folder in ("rtl", "tb", "model", "sim", "tests/cases", "tests/unit/ring", "tests/unit/acq",
+               "tests/unit/frontend"):
     shutil.copytree(ROOT / folder, source / folder, ignore=skip)
 
 # -----------------------------------------------------------------------------
