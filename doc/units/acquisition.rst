@@ -191,9 +191,9 @@ The detector handles one word per clock and has four modes.
 Mode   Action per word
 ====== ============================================================================================
 SEARCH A hit makes the candidate the locked sample and starts REFINE.
-REFINE For 15 more words, a hit with a larger P than the locked sample replaces it. The locked
-       sample fixes the sampling phase and the chip slot, and the next peak is expected 64 words
-       after it. Then TRACK starts with a count of one.
+REFINE For 63 more words (15 before release 1.3), a hit with a larger P than the locked sample
+       replaces it. The locked sample fixes the sampling phase and the chip slot, and the next
+       peak is expected 64 words after it. Then TRACK starts with a count of one.
 TRACK  Only the expected word is examined, for a hit at the locked phase and slot. A miss
        returns to SEARCH (or to WAIT during a packet). A hit whose product with the previous peak
        has a negative real part is the inverted sequence. Any other hit counts one repetition,
@@ -202,6 +202,13 @@ WAIT   Nothing until the end of the packet.
 ====== ============================================================================================
 
 The first peak of TRACK has no previous peak, so its product and its sign test are skipped.
+
+REFINE spans a whole repetition, so the largest peak of a repetition is locked even when a
+search starts between it and a weaker one (a later path, a neighbouring sample or the other
+phase), as after a pause of ``in_valid`` or an adc reset that hides the strongest peak. With
+the 15 words of releases 1.0 to 1.2 the weaker peak was locked and TRACK never examined the
+stronger one again. The first examined word of TRACK can follow REFINE's last word directly,
+while the candidate selection, four words behind, still takes the largest sample of that word.
 
 A packet is declared (``detect`` rises) when the count reaches the repetition limit.
 ``st_packets`` counts it one clock later. An inverted peak before that returns to SEARCH.

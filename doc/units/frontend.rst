@@ -206,12 +206,17 @@ decision ends 6 clocks after its window starts.
 2.3 End of packet and reset
 ---------------------------
 
-``pkt_end`` replaces the entry of the word that leaves the delay line in the same clock by
-one entry with eop set, and the front end stops. A word with ``in_valid`` low that leaves
-the delay line during a packet ends the packet in the same way. A ``sync_valid`` during a
-packet starts the new packet without an eop entry, and the core side treats the new F as
-the end of the old packet. The last data entry of a packet therefore belongs to word
-e - 22 when ``pkt_end`` is high in clock e.
+``pkt_end`` is held back 10 clocks and then replaces the entry of the word that leaves the
+delay line by one entry with eop set, and the front end stops. The delay makes the marker
+take the place of the word that ended the packet (the first word with ``in_valid`` low, or
+the word that completes the end hold), so every word taken before it reaches
+the core. A word with ``in_valid`` low that leaves the delay line during a packet ends the
+packet in the same way. A ``sync_valid`` during a packet starts the new packet without an
+eop entry, and the core side treats the new F as the end of the old packet. The last data
+entry of a packet therefore belongs to word e - 12 when ``pkt_end`` is high in clock e.
+Releases 1.0 to 1.2 place the marker when ``pkt_end`` arrives, in place of word e - 21, which drops
+the last 10 words taken before an ``in_valid`` low end and with them a window whose chips
+were all taken.
 
 While ``rst_n`` is low the front end is idle and ``out_valid`` is low from the first edge.
 The valid bits of the delay line are cleared, so no word from before the reset is sent.
