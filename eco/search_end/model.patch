@@ -80,3 +80,14 @@
  def test_width_comes_from_the_package(tmp_path):
      assert 8 <= chain.design_width() <= 12
      package = tmp_path / "fde_pkg.sv"
+--- a/model/tests/test_frontend.py
++++ b/model/tests/test_frontend.py
+@@ -232,7 +232,7 @@
+     sync.end = sync.word + 12 + 50
+     ended = frontend.packet_entries(words, np.ones(len(words), dtype=np.int64), sync, 1907)
+     assert ended[-1] == frontend.eop_entry()
+-    assert len(ended) == sync.end - frontend.WORD_DELAY - first + 1
++    assert len(ended) == sync.end + frontend.END_DELAY - frontend.WORD_DELAY - first + 1
+ 
+ 
+ # -----------------------------------------------------------------------------
