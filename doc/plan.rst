@@ -471,9 +471,12 @@ release 1.2 that route may therefore end with overflow
 global routing cells from the grid that the router leaves in the database,
 lists each overflowing cell with its layer and box (``grt_repair/MODE_overflow.txt``
 and the stage log), and fails above **8**: eight tracks over, each within the 65 % of the
-tracks that the global router leaves uncounted. The run record gives the
-detailed router's markers at those cells, and the routing check allows none
-anywhere.
+tracks that the global router leaves uncounted. Release 1.3 allows **16**: its
+shift session's hold buffers left one M6 wire across the SRAM ``blk_buf1`` along
+the row of an M6 strap pair, which counts one track over in each of the 10 cells
+it crosses, and an SRAM's 8.36 um span 15 cells, while the rows beside it keep
+their M6 tracks free. The run record gives the detailed router's markers at those
+cells, and the routing check allows none anywhere.
 
 ``make spares`` (``scripts/spare_figures.py``) reports the spares by master and
 area from the final database, the greatest and 95th-percentile distance from

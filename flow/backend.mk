@@ -57,8 +57,10 @@ ROUTED_HOLD_MARGIN    := 0
 ROUTED_PORT_MARGIN    := 0
 # The spare releases' global route repair lets its incremental route end with up to
 # this much overflow, summed over the global routing cells, for the detailed
-# router to clear (design plan, spare cells, the global route repair).
-GLOBAL_OVERFLOW_LIMIT := 8
+# router to clear (design plan, spare cells, the global route repair). Release
+# 1.3 allows 16, since one M6 wire across an SRAM along the row of an M6 strap
+# pair, whose rows beside it are free, counts a track in each of the 15 cells.
+GLOBAL_OVERFLOW_LIMIT := $(if $(filter 1.3,$(RELEASE)),16,8)
 
 # ---- clock figures ----------------------------------------------------------
 CLOCKED       ?= $(BUILD)/4_cts.odb
