@@ -149,6 +149,11 @@ $(BUILD)/4_2_modes.odb: export ECO_SETUP_MARGIN := $(MODES_SETUP_MARGIN)
 $(BUILD)/4_2_modes.odb: export ECO_HOLD_MARGIN  := $(MODES_HOLD_MARGIN)
 $(BUILD)/4_2_modes.odb: export ECO_PORT_HOLD_MARGIN := $(MODES_PORT_MARGIN)
 $(BUILD)/4_2_modes.odb: export ECO_SLEW_MARGIN := $(MODES_SLEW_MARGIN)
+# Built on the way to the global route repair, this stage takes that stage's
+# settings too (make passes a target's variables on to its prerequisites). They
+# are fixed here, so that its key does not follow the global route repair's.
+$(BUILD)/4_2_modes.odb: export ECO_HOLD_AFTER_SETUP := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),1)
+$(BUILD)/4_2_modes.odb: export ECO_OVERFLOW_LIMIT := $(if $(filter $(RELEASE),$(SPARE_RELEASES)),8)
 $(BUILD)/4_2_modes.odb: $(BUILD)/4_cts.odb flow/eco.tcl flow/liberty.tcl $(SDC_FILES) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	$(call eco_stage,4_2_modes,placement,$(BUILD)/modes)
 
