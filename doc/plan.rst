@@ -474,8 +474,11 @@ and the stage log), and fails above **8**: eight tracks over, each within the 65
 tracks that the global router leaves uncounted. Release 1.3 allows **16**: its
 shift session's hold buffers left one M6 wire across the SRAM ``blk_buf1`` along
 the row of an M6 strap pair, which counts one track over in each of the 10 cells
-it crosses, and an SRAM's 8.36 um span 15 cells, while the rows beside it keep
-their M6 tracks free. The run record gives the detailed router's markers at those
+it crosses, and an SRAM's 8.36 um span 15 cells. The rows beside it keep 2 and
+4 to 5 of their 9 M6 tracks free in each of those cells (the shift session's grid
+in run 019), so the detailed router has room to move that wire. The three sessions
+of run 019 ended with 11, 10 and 15, the last with five M2 cells in the bin
+multiplier's dense logic besides the M6 row. The run record gives the detailed router's markers at those
 cells, and the routing check allows none anywhere.
 
 ``make spares`` (``scripts/spare_figures.py``) reports the spares by master and

@@ -59,7 +59,7 @@ ROUTED_PORT_MARGIN    := 0
 # this much overflow, summed over the global routing cells, for the detailed
 # router to clear (design plan, spare cells, the global route repair). Release
 # 1.3 allows 16, since one M6 wire across an SRAM along the row of an M6 strap
-# pair, whose rows beside it are free, counts a track in each of the 15 cells.
+# pair, whose rows beside it have free tracks, counts one in each of its 15 cells.
 GLOBAL_OVERFLOW_LIMIT := $(if $(filter 1.3,$(RELEASE)),16,8)
 
 # ---- clock figures ----------------------------------------------------------
