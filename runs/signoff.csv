@@ -47,3 +47,19 @@ fde_r12,setup_slack_ns,0.024406
 fde_r12,synth_cells,104272
 fde_r12,timed_endpoints,146750
 fde_r12,wire_length_um,417193
+fde_r13,bench_air_block_interval_cycles,328
+fde_r13,bench_block_interval_cycles,256
+fde_r13,bench_detect_latency_cycles,10
+fde_r13,cell_area_um2,20981.9
+fde_r13,core_area_um2,43792.9
+fde_r13,die_area_um2,46240.2
+fde_r13,excepted_endpoints,29886
+fde_r13,exceptions,38
+fde_r13,hold_slack_ns,0.002735
+fde_r13,max_delays_ns,16.0253
+fde_r13,period_ns,0.8889
+fde_r13,power_mw,110.787
+fde_r13,setup_slack_ns,0.017381
+fde_r13,synth_cells,104007
+fde_r13,timed_endpoints,146813
+fde_r13,wire_length_um,415960
