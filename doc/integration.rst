@@ -141,6 +141,37 @@ power               110.81 mW on the bench's workload at SS, static drop within 
 ``make RELEASE=1.2 views`` writes release 1.2's views into ``build/r12/views/``, and
 ``make RELEASE=1.2 views-check`` reads them back as section 10 describes.
 
+1.4 Release 1.3
+---------------
+
+Release 1.3 is release 1.2 with two mends of the adc side, placed and routed anew
+with release 1.2's flow and spare cells. The detector's search takes the largest hit
+of a whole repetition (fde acquisition unit, section 5.2), and the front end places
+the end marker in the place of the word that ended the packet (fde front end,
+section 2.3). What changes for integration is listed below.
+
+=================== =================================================================================
+Item                Release 1.3 against release 1.2
+=================== =================================================================================
+ports               unchanged: names, directions, pin shapes, sides, order and outline (the sign-off
+                    command's frozen check against release 1.1's DEF, run 019)
+registers           as release 1.2
+behaviour           a search that restarts between the strongest path's peak and a weaker one (after a
+                    pause of ``adc_valid`` outside a packet or an adc reset) locks the strongest path;
+                    a packet that ends with ``adc_valid`` low keeps every window whose chips were all
+                    taken; the detection latency of a first hit on the strongest peak is unchanged
+placement, routing  new, as for release 1.2
+port timing         flow setup slack +17.4 ps at SS and hold +2.7 ps at FF in every mode on the extracted
+                    parasitics (release 1.2: +24.4 and +2.6 ps)
+clock trees         on the extracted parasitics: core skew 62.5 ps at SS and 59.8 ps at FF, insertion
+                    341.4 to 343.7 ps at SS; adc skew 51.8 and 37.9 ps, insertion 258.4 to 261.6 ps
+                    at SS (limits 80 and 420 ps, run 019)
+power               110.79 mW on the bench's workload at SS (the sign-off command, run 019)
+=================== =================================================================================
+
+``make RELEASE=1.3 views`` writes release 1.3's views into ``build/r13/views/``, and
+``make RELEASE=1.3 views-check`` reads them back as section 10 describes.
+
 2. Outline and floorplan
 ========================
 
@@ -340,10 +371,12 @@ ring_clk  FF     79.6          113.7
 
 .. end generated
 
-The skew and insertion figures are those of ``make clock-figures``, which estimates
-the clock wires from the placement (M5 wire model), while the latencies come from
-the extracted parasitics. The two differ by the wire estimate and by the path from
-the pin to the controller.
+The skew and insertion figures of run 013 above were made by ``make clock-figures``
+when it still estimated the clock wires from the placement (M5 wire model), while
+the latencies come from the extracted parasitics. The two differ by the wire
+estimate and by the path from the pin to the controller. ``make clock-figures`` now
+reads a routed database with the SPEF that the final stage writes beside it, and
+fails without it. Release 1.3's figures from it are given in section 1.4.
 
 6. Port timing
 ==============
@@ -742,6 +775,7 @@ The limits known at run 013 are listed below.
   only (sections 6.2 and 10.2). They cover the functional mode only.
 * The kit's clock gate Liberty files must be read without their ``when`` conditions
   (section 10.1).
-* The skew and insertion figures rest on estimated clock wires (section 5).
+* The skew and insertion figures of releases 1.0 to 1.2 rest on estimated clock wires
+  (section 5). Release 1.3's come from the extracted parasitics (section 1.4).
 * The scan chains were simulated without cell delays. The clock controllers were
   simulated with the routed block's SDF delays at SS and FF (``make occ-sdf``).

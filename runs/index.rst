@@ -29,8 +29,9 @@ Run Record                       Commit  Stage      WNS (ps) TNS (ns)  Hold     
 014 release run, clean rebuild   50904d6 routed     +25.3    0         +1.2     0         0     16,783
 015 release 1.1, st_sync ECO     ede9718 routed     +25.3    0         +1.2     0         0     16,783
 016 release 1.1, window route    0ac96c2 routed     +25.3    0         +1.2     0         0     16,783
-017 release 1.2, spares, 1st    1cdd3f1 routed     +16.1    0         +2.8     0         0     \-
-018 release 1.2, released      5b69eba routed     +24.4    0         +2.6     1         0     \-
+017 release 1.2, spares, 1st     1cdd3f1 routed     +16.1    0         +2.8     0         0     \-
+018 release 1.2, released        5b69eba routed     +24.4    0         +2.6     1         0     \-
+019 release 1.3, record run      ddd4d22 routed     +17.4    0         +2.7     15        0     \-
 === ============================ ======= ========== ======== ========= ======== ========= ===== =========
 
 Each run has a record of its own in this folder, named by its number.

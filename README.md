@@ -47,6 +47,37 @@ integration datasheet (`doc/integration.rst`).
 
 ## Status
 
+### Release 1.3
+
+Release 1.3 is release 1.2 with two mends of the adc side (Acquisition unit, section
+5.2; Front end, section 2.3). The detector's search takes the largest hit of the whole
+repetition after its first hit, so a search that starts between the strongest path's
+peak and a weaker one (after a pause of `adc_valid` or an adc reset) still locks the
+strongest path. The front end holds `pkt_end` back 10 clocks, so the end marker takes
+the place of the word that ended the packet and a valid-low end right after a window
+keeps that window. Both stand as patches on release 1.2's source (`eco/search_end`)
+with the model and the bench's `gaps` run, which fails on release 1.2's RTL and passes
+on release 1.3's (`runs/019_search_end.rst`, section 1). The changes reach the
+correlator's and the front end's registers, beyond what one group of spares can take,
+so release 1.3 is placed and routed anew with release 1.2's flow, spares included:
+`make signoff` builds it in `build/r13` (`RELEASE=1.3`). Release 1.3's record run
+(`make signoff R12_SIGNOFF_MODE=--record` on run 019's clean build of commit 47d98bf's
+source and the flow of commit ddd4d22) gave `SIGNOFF PASS fde_r13: 29 passed`, and the
+make, with the views, their read-back and every own check, exited 0. Its release run
+(`make signoff`, which compares the recorded figures) has not run yet, so release 1.3
+is not yet released (open items). The figures below come from run 019
+(`runs/019_search_end.rst`).
+
+| Target | Limit | Release 1.3 (run 019) | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (record run); release run not yet run | `signoff run signoff/fde_r13.toml` |
+| Bench on RTL and netlists | all pass | 18 of 18; gatesim 24 of 24; `gaps` run fails on release 1.2's RTL | sign-off bench, gatesim |
+| Setup, hold, every mode at SS, TT and FF | 0 ps | flow setup +17.4 ps (SS), hold +2.7 ps (FF); sign-off slack passes | sign-off slack, flow |
+| Skew and insertion, extracted parasitics | 80 ps, 420 ps | core 62.5 ps (SS), 59.8 ps (FF), insertion 341.4 to 343.7 ps (SS); adc 51.8 and 37.9 ps, 258.4 to 261.6 ps (SS) | `make clock-figures` |
+| Overflow left by the global route repair | 16 (release 1.3) | 15; no detailed route marker | global route repair |
+| Power | judged | 110.79 mW at SS | sign-off power |
+| CI (`.ci/run`, clean clone, empty HOME) | 20 minutes aimed | 28.9 minutes at 4 threads beside the build (commit 47d98bf), exit 0 | run 019 |
+
 ### Release 1.2
 
 Release 1.2 places and routes release 1.1's function anew with spare cells in the base
@@ -76,7 +107,7 @@ come from run 018 (`runs/018_spares_release.rst`), beside release 1.0's (runs 01
 | Spares | 2 % of cell area, 20 um reach | 138 groups, 1,403 spares and 2,783 ties, 306.8 um2 (1.46 %); greatest distance 17.24 um (nor2), 95th percentile 13.88 um or less for every type; controllers' flops 14.42 and 11.90 um | none | `make RELEASE=1.2 spares`, spare stage |
 | Overflow left by the global route repair | 8 | 1 (one M4 track at `blk_buf1`'s pin edge); no detailed route marker | 0 | global route repair |
 | Scan chains | 16, within 5 % | 1,816 to 1,817 flops (0.06 %); shift simulation passes | 1,806 to 1,807 | `make fpcheck`, `make scan-sim` |
-| Skew and insertion (SS) | 80 ps, 420 ps | core 65.4 ps, 365.8 ps; adc 50.0 ps, 278.7 ps | core 53.6 ps, 366.3 ps; adc 29.1 ps, 269.9 ps | `make clock-figures` |
+| Skew and insertion (SS), on estimated clock wires | 80 ps, 420 ps | core 65.4 ps, 365.8 ps; adc 50.0 ps, 278.7 ps | core 53.6 ps, 366.3 ps; adc 29.1 ps, 269.9 ps | `make clock-figures` as it then was |
 | Utilization, SLVT share | 54 %, 32 % | 54.56 % start with the spares, 58.67 % placed; 3.45 % SLVT | 53.85 %, 57.84 %; 3.43 % | `make fpcheck`, `make figures` |
 | Power, IR drop | judged, 3 % | 110.81 mW at SS; IR passes | 110.15 mW; passes | sign-off power, ir |
 | Views, controller pulses, reset | pass | pass | pass | `make views-check`, `make occ-sdf`, `make eco-reset-sim` |
@@ -115,7 +146,7 @@ record) and change documents, none of which a stage of `make signoff` reads. The
 | Equivalence with the patched RTL | pass | 6 of 6 | sign-off equiv |
 | Setup and hold, every mode at SS, TT and FF | 0 ps | 63 of 63 items pass; flow setup +25.3 ps (SS), hold +1.2 ps (FF), equal to release 1.0's in every mode and corner | sign-off slack, flow |
 | Scan chains | 16, within 5 % | 1,806 to 1,809 flops (0.17 %); shift simulation passes | `make eco-scan-sim` |
-| Skew and insertion | 80 ps, 420 ps | core 53.6 ps, 362.4 to 366.3 ps; adc 29.1 ps, 265.3 to 269.9 ps (SS) | `make eco-clock-figures` |
+| Skew and insertion, on estimated clock wires | 80 ps, 420 ps | core 53.6 ps, 362.4 to 366.3 ps; adc 29.1 ps, 265.3 to 269.9 ps (SS) | `make eco-clock-figures` as it then was |
 | Utilization, SLVT share | 54 %, 32 % | 53.85 % start, 57.84 % placed; 3.43 % SLVT | `make eco-fpcheck`, `make eco-figures` |
 | DRC, LVS, routing | pass | pass (DRC on 96 of the die's 480 windows, 0 markers beyond stock rules) | sign-off |
 | Power on the workload | judged | 110.16 mW at SS | sign-off power |
@@ -241,7 +272,7 @@ pytest where they are missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks, model tests, unit benches and their mutants, controller and reset simulations; release 1.2's flow with its spares through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on the patched copy of release 1.1, its bench, mutant and coverage checks, model tests, ring unit bench and reset simulation, with the bad cases of the ECO's route comparison, corner check and deck check, the spare figures and the LEF pin check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks of release 1.0's RTL, model tests, unit benches and their mutants, controller and reset simulations, the bad cases of the spare figures and the LEF pin check; release 1.3's flow with its spares through legalized global placement with the constraint checks in every mode, floorplan check, scan enable check with its bad case, early sign-off; and on release 1.3's patched copy, its bench, mutant and coverage checks, model tests, ring, acquisition and front-end unit benches and reset simulation. Release 1.1's ECO checks (`eco-compare-bad`, `eco-corners-bad`, `eco-corner-deck-bad`) are no longer in CI; they last ran there at commit 5d38e9b |
 | `make model` | model tests |
 | `make cases` | regenerates the bench's cases from the model |
 | `make units` | unit benches |
@@ -254,19 +285,19 @@ pytest where they are missing.
 | `make place` | flow through detailed placement with timing repair |
 | `make gds` | flow on to the clock trees, mode repair, routing, timing ECO, routing check, the final database and the GDS |
 | `make layout-picture` | PNG of the final database by unit, with the SRAMs and the clock trees |
-| `make clock-figures` | skew and insertion through each controller, every mode, SS and FF |
+| `make clock-figures` | skew and insertion through each controller, every mode, SS and FF; a routed database is read with the SPEF beside it, a placed one with estimated wires (`clock-figures-bad`: its bad cases) |
 | `make figures` | cells, registers and cells by unit, utilization and SLVT share of a database |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make views-check` | read-back of every view (`views-check-bad`: its bad cases) |
-| `make signoff` | release 1.2: release 1.1's RTL with spare cells, from synthesis to GDS in `build/r12` (`RELEASE=1.2`), then `signoff run signoff/fde_r12.toml --release` (`R12_SIGNOFF_MODE=--record` to write the figures again) beside the views, their read-back and the project's own checks |
+| `make signoff` | release 1.3: release 1.2's RTL with the search and packet end mends and spare cells, from synthesis to GDS in `build/r13` (`RELEASE=1.3`), then `signoff run signoff/fde_r13.toml --release` (`R12_SIGNOFF_MODE=--record` to write the figures again) beside the views, their read-back and the project's own checks; `make RELEASE=1.2 signoff` does the same for release 1.2 in `build/r12` |
 | `make signoff-1.1` | release 1.1: release 1.0 to GDS, the ECO on it, then `signoff run signoff/fde_eco1.toml --release` beside the ECO's views, their read-back and the project's own checks |
 | `make signoff-1.0` | release 1.0: everything to GDS, then `signoff run signoff/fde.toml --record` beside the views, their read-back and the own checks |
 | `make release-1.0-check` | SHA-256 of the rebuilt release 1.0 database and netlists against `eco/release_1.0.sha256` |
 | `make release-1.1-check` | SHA-256 of the rebuilt release 1.1 database and netlists against `eco/release_1.1.sha256` (`release-1.1-check-bad`: its bad case) |
-| `make RELEASE=1.2 spares` | spare inventory and area by master, each register's distance to the nearest spare of each type, each pin channel's farthest register, and the spares' ties, clocks and chains, on release 1.2's final database (`SPARES_DB` for another); the spare stage runs the same figures on its own database and stops the build on a miss; `spares-bad`: the bad cases of both |
-| `make RELEASE=1.2 lef-pins` | release 1.2's hand-off LEF against release 1.1's pins and outline (`lef-pins-bad`: its bad case) |
+| `make RELEASE=1.3 spares` | spare inventory and area by master, each register's distance to the nearest spare of each type, each pin channel's farthest register, and the spares' ties, clocks and chains, on release 1.3's final database (`RELEASE=1.2` for release 1.2's) (`SPARES_DB` for another); the spare stage runs the same figures on its own database and stops the build on a miss; `spares-bad`: the bad cases of both |
+| `make RELEASE=1.3 lef-pins` | release 1.3's hand-off LEF against release 1.1's pins and outline (`RELEASE=1.2` for release 1.2's) (`lef-pins-bad`: its bad case) |
 | `make pin-def` | writes release 1.2's frozen start `signoff/fde_r12_pins.def` from release 1.1's final database |
-| `make RELEASE=1.2 place`, `gds`, ... | any stage of release 1.2 in `build/r12` |
+| `make RELEASE=1.3 place`, `gds`, ... | any stage of release 1.3 in `build/r13` (`RELEASE=1.2`: release 1.2 in `build/r12`) |
 | `make eco` | the ECO's stages on release 1.0's final database: patch, window route with its corner check, the router's check of the window, restore, settle, timing, final database (`build/eco1/`) |
 | `make eco-views`, `make eco-views-check` | the ECO's hand-off views and their read-back |
 | `make eco-compare`, `make eco-corner-deck`, `make eco-picture` | the ECO's nets against release 1.0 as the frozen check counts them (at most 80), the deck's corner rules over the route's window, and a picture of the window; `eco-compare-bad`, `eco-corners-bad` and `eco-corner-deck-bad` are their bad cases |
@@ -275,7 +306,10 @@ pytest where they are missing.
 
 ## Open items
 
-The pending list (`signoff/pending`) holds one row of the project's own,
+Release 1.3's release run (`make signoff` on run 019's build folder, which compares
+the recorded `fde_r13` figures) has not run; it is listed in `signoff/pending`.
+
+The pending list (`signoff/pending`) also holds one row of the project's own,
 `release_1_1_rebuild`: release 1.2's flow changes (commit 5b69eba) touch the tree
 script, the repair script and two stages' settings that releases 1.0 and 1.1 also run,
 each empty in their builds, and only a rebuild of release 1.1 from empty `build/fde`
